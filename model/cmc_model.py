@@ -457,6 +457,29 @@ def check_minimum_rule():
     assert group_metrics(default_bm(), 5) == ((10, 2, 6, 18), (0, 2, 4, 7))
 
 
+def check_metric_wrap():
+    rng = random.Random(3)
+    for _ in range(40):
+        p = [[rng.randrange(8, 32) for _ in range(4)] for _ in range(4)]
+        cells = [(tuple(rng.randrange(16, 32) for _ in range(4)), (0, 1, 4, 7)) for _ in range(SEGMENT_STEPS)]
+
+        # unbounded metrics, least value and lowest index
+        metrics = [0, 0, 0, 0]
+        decisions = []
+        for group_bm, _ in cells:
+            sums = [[metrics[s] + p[s][g] for s in range(4)] for g in range(4)]
+            choice = [min(range(4), key=lambda s: (sums[g][s], s)) for g in range(4)]
+            metrics = [sums[g][choice[g]] + group_bm[g] for g in range(4)]
+            decisions.append(choice)
+        state = min(range(4), key=lambda g: (metrics[g], g))
+        states = [state]
+        for t in range(SEGMENT_STEPS - 1, 0, -1):
+            state = decisions[t][state]
+            states.append(state)
+        assert max(metrics) >= METRIC_MODULUS
+        assert run_segment(cells, p) == [cells[t][1][s] for t, s in enumerate(reversed(states))]
+
+
 def check_hand_frame():
     cells = [0, 4, 0, 1, 0, 0, 2, 1, 4, 7, 0, 0, 0, 0, 0, 0]  # Gray codes under candidate 0
     word = sum(v << (3 * i) for i, v in enumerate(cells))
@@ -476,7 +499,7 @@ def check_hand_frame():
     assert [vertical_cost(cells, [3] * 16) for cells in classes] == [0, 0, 0, 0]
     assert all(demap_frame(cells) == payload for cells in levels)
 
-    # one-block packet of this frame repeated: H = 2, 1, 1, 0 each frame, no boundary cost, so candidate 3 throughout
+    # each frame of this block costs 2, 1, 1 and 0 with no boundary cost, so candidate 3 wins throughout
     model = CmcModel()
     model.apb_write(CTRL, 1)
     words = pack_payloads([payload] * 16)
@@ -537,6 +560,7 @@ def check_rates():
 
 def self_check():
     check_minimum_rule()
+    check_metric_wrap()
     check_hand_frame()
     check_ties()
     check_rates()
