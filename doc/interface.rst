@@ -363,7 +363,7 @@ and one access in flight. An access takes a few ``pclk`` cycles to cross to
    * - 0x600 + 4(4s + g)
      - ``P[s][g]``
      - RW
-     - 8 for (0, 3) and (3, 0), else 0
+     - 1 for (0, 3) and (3, 0), else 0
      - transition metric from group s to group g, bits 4:0
 
 Unused bits read 0. Other addresses read 0 and ignore writes, without an

@@ -49,8 +49,8 @@ def default_bm():
 
 def default_p():
     table = [[0] * 4 for _ in range(4)]
-    table[0][3] = 8
-    table[3][0] = 8
+    table[0][3] = 1
+    table[3][0] = 1
     return table
 
 
@@ -535,19 +535,13 @@ def check_round_trip(blocks=40):
     out = model.read_packet(bin_beats([2 * level for level in levels], 0))
     assert [data for _, _, data in out] == words
 
-    # with the default P an erased cell next to a top cell costs 8 against 4 for a neighbouring group, so only
-    # frames free of such pairs come back exactly
+    # the default P charges 1 for each erased and top pair, and an erased cell has at most two such pairs, which is
+    # less than the 4 that its neighbouring group costs, so a noiseless read is exact with the reset tables too
     model.reset()
     model.apb_write(CTRL, 2)
-    decoded = detect([2 * level for level in levels], len(levels), model.bm, model.p)
-    frames = len(levels) // CELLS_PER_FRAME
-    paired = set()
-    for i in range(len(levels) - 1):
-        if pair_cost(level_class(levels[i]), level_class(levels[i + 1])):
-            paired.update({i // CELLS_PER_FRAME, (i + 1) // CELLS_PER_FRAME})
-    wrong = {i // CELLS_PER_FRAME for i in range(len(levels)) if decoded[i] != levels[i]}
-    assert wrong <= paired, (wrong, paired)
-    return frames, len(paired), len(wrong)
+    out = model.read_packet(bin_beats([2 * level for level in levels], 0))
+    assert [data for _, _, data in out] == words
+    return len(levels) // CELLS_PER_FRAME
 
 
 def check_rates():
@@ -564,9 +558,8 @@ def self_check():
     check_hand_frame()
     check_ties()
     check_rates()
-    frames, paired, wrong = check_round_trip()
-    print(f"self-check passed: round trip of {frames} frames, {paired} frames with an erased/top pair, "
-          f"{wrong} of them read back wrong with the default tables")
+    frames = check_round_trip()
+    print(f"self-check passed: noiseless round trip of {frames} frames with and without transition costs")
 
 
 if __name__ == "__main__":
