@@ -36,6 +36,7 @@ module cmc_apb (
   logic       waiting;
   logic       start;
   logic       local_access;
+  logic       crossing;
   logic       forward;
   logic       acknowledged;
   logic       timeout;
@@ -45,10 +46,10 @@ module cmc_apb (
   logic       clk_reset_seen;
 
   // CLK DOMAIN STATE
-  // clk_up falls asynchronously and is sampled by several flops below. Each
-  // mix of old and new samples still ends the access consistently, because
-  // the error flag stays set until a real acknowledge and read data never
-  // depends on clk_up.
+  // clk_up falls asynchronously and is sampled by several flops below. At the
+  // setup edge only the ready flop depends on it, and later each mix of old
+  // and new samples still ends the access with pslverr, because the error flag
+  // stays set until a real acknowledge and read data never depends on clk_up.
   cmc_reset_sync u_clk_up_sync (
     .clk       (pclk),
     .rst_n_in  (clk_rst_n),
@@ -78,7 +79,8 @@ module cmc_apb (
 
   assign start = apb_psel & (!apb_penable | reset_pending);
   assign local_access = apb_paddr[11:2] == CLKRST_ADDRESS;
-  assign forward = start & !local_access & !request;
+  assign crossing = start & !local_access & !request;
+  assign forward = crossing & clk_up;
   assign waiting = !ready & !reset_pending;
   assign acknowledged = waiting & request & acknowledge_sync;
   assign timeout = waiting & (wait_count == TIMEOUT_LAST);
@@ -87,7 +89,7 @@ module cmc_apb (
   // Loaded only while no request is raised and never reset, so a write cut by
   // presetn reaches the clk side whole or not at all.
   always_ff @(posedge pclk) begin
-    if (forward) begin
+    if (crossing) begin
       request_address <= apb_paddr[11:2];
       request_write <= apb_pwrite;
       request_wdata <= apb_pwdata;
@@ -113,7 +115,7 @@ module cmc_apb (
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       wait_count <= '0;
-    end else if (forward) begin
+    end else if (crossing) begin
       wait_count <= '0;
     end else if (waiting) begin
       wait_count <= wait_count + 6'd1;

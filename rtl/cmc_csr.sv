@@ -47,7 +47,7 @@ module cmc_csr (
   endfunction
 
   function automatic logic [4:0] trans_default(int from_group, int to_group);
-    return (from_group + to_group == 3 && (from_group == 0 || to_group == 0)) ? 5'd8 : 5'd0;
+    return (from_group + to_group == 3 && (from_group == 0 || to_group == 0)) ? 5'd1 : 5'd0;
   endfunction
 
   logic        request_sync;
