@@ -49,19 +49,22 @@ Reset of the ``clk`` domain alone (``rst_n``):
   ``pclk`` edges after it rises, completes with ``pslverr`` and no effect, or
   completes normally; which of the two is free. Later accesses complete
   normally.
-- ``CLKRST[0]`` is set and stays set until software clears it.
+- ``CLKRST[0]`` is set and stays set until software clears it. It records
+  every ``clk``-domain reset that begins after the ``pclk`` side has seen the
+  domain up, so it reads 0 after both resets have been released together.
 - The pass-through bus is not reset and carries on.
 
 Reset of the ``pclk`` domain alone (``presetn``):
 
-- ``pready`` is 1 and ``pslverr`` and ``prdata`` are 0 during the reset, and an
-  access in progress is abandoned. If it was a write, it takes effect or not
+- ``pready``, ``pslverr`` and ``prdata`` are 0 during the reset, and an access
+  in progress is abandoned. The APB master is reset by ``presetn`` too. If it was a write, it takes effect or not
   (which one is free), but never with a mixture of old and new address or data
   bits, because the held address, data and direction are not reset.
 - The ``clk`` domain, the streams and the tables are unaffected. ``CLKRST`` is
   cleared.
-- An access in the first ``pclk`` cycle after the reset ends completes
-  normally.
+- An access whose setup phase starts in the first ``pclk`` cycle after the
+  reset ends waits with ``pready`` low until the slave has left reset, and
+  then completes normally.
 
 Program path
 ------------

@@ -103,7 +103,6 @@ module cmc #(
   cmc_apb u_apb (
     .pclk            (pclk),
     .presetn         (presetn_sync),
-    .presetn_pin     (presetn),
     .clk_rst_n       (rst_sync_n),
     .test_mode       (test_mode),
     .apb_paddr       (apb_paddr),

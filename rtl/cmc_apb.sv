@@ -2,7 +2,6 @@
 module cmc_apb (
   input  logic        pclk,
   input  logic        presetn,          // synchronized
-  input  logic        presetn_pin,      // port, before the synchronizer
   input  logic        clk_rst_n,
   input  logic        test_mode,
 
@@ -155,10 +154,10 @@ module cmc_apb (
     end
   end
 
-  // pready is high from the pin while presetn is low, and low from its release
-  // until the slave has left reset, so no access completes against a slave
-  // that is still held in reset.
-  assign apb_pready = !presetn_pin | ready;
+  // pready stays low from presetn until the slave has left reset, so an
+  // access started at the release waits instead of completing against a
+  // slave that is still held in reset.
+  assign apb_pready = ready;
   assign apb_pslverr = ready & access_error;
 
   // CLKRST
