@@ -160,9 +160,12 @@ module cmc_classmap (
     end
   end
 
+  // The gate is also open while rst_n is low. Simulators model the
+  // asynchronous clear by its edge, and a reset held from power-up has none,
+  // so these flops must see clock edges during the reset to start cleared.
   cmc_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (tag_clear || first_write || packet_end),
+    .enable      (tag_clear || first_write || packet_end || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (state_clk)
   );

@@ -152,13 +152,17 @@ module cmc_csr (
   // BRANCH METRIC TABLE
   // Each 5-bit entry has its own clock gate, which is smaller than an enable
   // multiplexer per bit and stops the clock of all 720 table flops when idle.
+  // The gates are also open while rst_n is low. Simulators model the
+  // asynchronous clear by its edge, and a reset held from power-up has none,
+  // so the entries must see clock edges during the reset to take their
+  // reset values.
   for (genvar entry = 0; entry < 128; entry++) begin : gen_bm_entry
     logic       entry_clk;
     logic [4:0] entry_value;
 
     cmc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (table_write & bm_select & (access_address[6:0] == 7'(entry))),
+      .enable      ((table_write & bm_select & (access_address[6:0] == 7'(entry))) | !rst_n),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -181,7 +185,7 @@ module cmc_csr (
 
     cmc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (table_write & trans_select & (access_address[3:0] == 4'(entry))),
+      .enable      ((table_write & trans_select & (access_address[3:0] == 4'(entry))) | !rst_n),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
