@@ -302,8 +302,11 @@ The lanes run in lock step with no idle cycle between groups, across packet
 boundaries too, so a packet of B blocks takes ``56 * ceil(256 * B / (40 * LANES))``
 cycles. With four lanes that is 2.857 cells per cycle for any multiple of five
 blocks, 2.854 for a whole wordline (512 blocks) and 2.286 for one block. The
-rate figure of the testbench is taken in steady state over back-to-back
-packets of five blocks.
+packing of a packet's last group ends earlier the fewer cells that group
+holds, so at the ports the formula holds exactly between the ``rd_out``
+``tlast`` beats of two back-to-back packets whose last groups hold the same
+number of cells (``256 * B mod 160``). The rate figure of the testbench is
+taken in steady state over back-to-back packets of five blocks.
 
 Pass-through bus
 ----------------
