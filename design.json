@@ -33,7 +33,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=lengths",
+      "+test=classmap",
+      "+test=ties",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=apb",
+      "+test=tables"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/cmc_model.py",
