@@ -1,0 +1,78 @@
+FLOW_HOME ?= /opt/orfs/flow
+override NUM_CORES := 8
+
+WORK_HOME ?= $(CURDIR)/build/cmc
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cmc/base
+LOGS = $(WORK_HOME)/logs/ihp-sg13g2/cmc/base
+PLACED = $(RESULTS)/3_3_place_gp.odb
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base $(FLOW_ARGS)
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan place check-place place-timing image redo-% check-floorplan check-floorplan-fails early clean
+
+# SRAM VIEWS
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library counted in pF, which stops
+# the resizer (RSZ-0169). The flow reads copies with the intended 64 fF.
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(WORK_HOME)/lib/$(SRAM)_$(corner).lib)
+
+$(WORK_HOME)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
+# FLOW THROUGH GLOBAL PLACEMENT
+synth: $(SRAM_LIBS)
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-place
+
+# The checks read the flow's settings as ORFS resolves them, command-line overrides included.
+SETTINGS = $(WORK_HOME)/flow_settings.txt
+SETTING_NAMES = SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	CMC_SRAM_CHANNEL CMC_PAIR_GAP CMC_PIN_HALO CMC_SIDE_HALO CMC_CORRIDOR_WIDTH
+CHECK = $(ORFS) -s $(addprefix print-,$(SETTING_NAMES)) > $(SETTINGS) && \
+	FLOW_SETTINGS=$(SETTINGS) RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME) $(OPENROAD)
+
+# Restart from one stage whose hooks changed, e.g. make redo-3_3_place_gp
+redo-%:
+	$(ORFS) do-$*
+
+check-place:
+	$(CHECK) -log $(LOGS)/check_place.log flow/check_place.tcl
+
+place-timing:
+	$(CHECK) flow/report_place.tcl \
+		| tee $(WORK_HOME)/reports/ihp-sg13g2/cmc/base/3_3_place_timing.rpt
+
+# Layout picture of the placed block for runs/
+IMAGE ?= runs/place.png
+image:
+	echo "read_db $(PLACED)" > $(WORK_HOME)/image.tcl
+	echo "write_def $(WORK_HOME)/3_3_place_gp.def" >> $(WORK_HOME)/image.tcl
+	$(OPENROAD) $(WORK_HOME)/image.tcl
+	klayout -zz -r flow/layout_image.py -rd def_file=$(WORK_HOME)/3_3_place_gp.def -rd png_file=$(IMAGE) -rd width=900
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan:
+	$(CHECK) scripts/check_floorplan.tcl
+
+# The check must fail on a wrong routing layer and a narrow pin channel.
+check-floorplan-fails:
+	! $(MAKE) --no-print-directory check-floorplan FLOW_ARGS="MAX_ROUTING_LAYER=TopMetal1 CMC_SRAM_CHANNEL=40" \
+		> $(LOGS)/check_floorplan_fails.log 2>&1
+	grep 'FAIL signals are routed on Metal2 to TopMetal1' $(LOGS)/check_floorplan_fails.log
+	grep 'FAIL pin channel above' $(LOGS)/check_floorplan_fails.log
+
+# SIGN-OFF CONSTRAINT CHECK
+early:
+	signoff run signoff/cmc.toml --early $(PLACED) --out build/signoff/cmc.early
+
+clean:
+	rm -rf $(WORK_HOME) build/signoff/cmc.early

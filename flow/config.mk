@@ -1,0 +1,56 @@
+export DESIGN_NAME = cmc
+export DESIGN_NICKNAME = cmc
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_TOP_PARAMS = LANES 4
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/cmc.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export ABC_AREA = 1
+
+# Plain flops map to sg13g2_dfrbpq_1 only, so that every register has the one scan twin sg13g2_sdfrbpq_1.
+export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+
+# CORNERS AND MACROS
+# The SRAM's only fast view is at -55 C and stands in for the fast corner. Its Liberty views are run-time
+# copies from the top Makefile, with the A_DOUT capacitance limit in pF.
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(WORK_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(WORK_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+export DIE_AREA ?= 0 0 2766.72 1844.48
+export CORE_AREA ?= 4.8 3.78 2761.92 1840.86
+export CMC_SRAM_CHANNEL = 80.0
+export CMC_PAIR_GAP = 5.0
+export CMC_PIN_HALO = 10.0
+export CMC_SIDE_HALO = 4.8
+export CMC_CORRIDOR_WIDTH = 100.8
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

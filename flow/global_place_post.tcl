@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] fences.tcl]
+global_connect
