@@ -25,6 +25,7 @@ $(WORK_HOME)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 # FLOW THROUGH GLOBAL PLACEMENT
 synth: $(SRAM_LIBS)
 	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $(WORK_HOME)/synth.v
 
 floorplan: synth
 	$(ORFS) floorplan

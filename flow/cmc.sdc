@@ -35,7 +35,7 @@ if {$mode eq "shift"} {
 } else {
   set test_value 0
 }
-# Mode select: test_mode bypasses both reset synchronizers, scan_en shifts the chains and opens every clock gate
+# test_mode bypasses both reset synchronizers, and scan_en shifts the chains and opens every clock gate
 set_case_analysis $test_value [get_ports test_mode]
 set_case_analysis $test_value [get_ports scan_en]
 
@@ -69,16 +69,16 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set pclk_scan_ports {scan_in[15] scan_out[15]}
 
 if {$mode eq "func"} {
-  # west: LDPC engine
+  # LDPC engine, west
   set_port_budget $clk_outside 3.4 [get_ports {prg_in_* rd_out_*}]
 
-  # west: APB
+  # APB, west
   set_port_budget $pclk_outside 10.0 [get_ports apb_*]
 
-  # east: page buffers
+  # page buffers, east
   set_port_budget $clk_outside 4.25 [get_ports {lvl_out_* bin_in_*}]
 
-  # north and south: pass-through bus
+  # pass-through bus, north and south
   set_port_budget $clk_outside 3.8 [get_ports {pt_in[*] pt_out[*]}]
 
   # resets and test
@@ -93,10 +93,10 @@ if {$mode eq "func"} {
 }
 
 # CROSSINGS BETWEEN CLK AND PCLK
-# The two clocks are asynchronous: every crossing is bounded in delay rather than cut, and has no hold check
+# The two clocks are asynchronous, so every crossing is bounded in delay rather than cut
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Crossings: no hold relation between asynchronous clocks
+# Asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
