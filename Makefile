@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base $(FLOW_ARGS)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place check-place place-timing image redo-% check-floorplan check-floorplan-fails early clean
+.PHONY: synth floorplan place check-place place-timing image check-floorplan check-floorplan-fails early clean
 
 # SRAM VIEWS
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library counted in pF, which stops
@@ -49,8 +49,7 @@ check-place:
 	$(CHECK) -log $(LOGS)/check_place.log flow/check_place.tcl
 
 place-timing:
-	$(CHECK) flow/report_place.tcl \
-		| tee $(WORK_HOME)/reports/ihp-sg13g2/cmc/base/3_3_place_timing.rpt
+	$(CHECK) -log $(WORK_HOME)/reports/ihp-sg13g2/cmc/base/3_3_place_timing.rpt flow/report_place.tcl
 
 # Layout picture of the placed block for runs/
 IMAGE ?= runs/place.png
