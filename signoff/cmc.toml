@@ -16,3 +16,43 @@ sdc = ["flow/cmc.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/cmc.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after global placement; the RTL ties scan_out low"
+
+# CROSSINGS BETWEEN CLK AND PCLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "four-phase request into the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.acknowledge"]
+reason = "four-phase acknowledge back into the pclk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata"]
+reason = "held stable from before the request rises until the acknowledge has been seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.response_rdata", "u_csr.response_error"]
+reason = "held stable while the acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous assertion, release through cmc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the scan flops stay controllable"
