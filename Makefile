@@ -9,7 +9,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base $(FLOW_ARGS)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place check-place place-timing image check-floorplan check-floorplan-fails early clean
+.PHONY: ci bench synth floorplan place check-place place-timing image check-floorplan check-floorplan-fails early clean
+
+# CONTINUOUS INTEGRATION
+ci: bench place check-floorplan check-floorplan-fails early
+
+bench:
+	signoff run signoff/cmc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/cmc.ci
 
 # SRAM VIEWS
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library counted in pF, which stops
