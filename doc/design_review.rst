@@ -5,7 +5,8 @@ The plan was reviewed before any design work, against the requirements alone,
 by reviewers who had no part in it. Each finding below has its failing case,
 its severity, the fix now in the specification, and the test or run that covers
 it. A second reading of the plan added the cases C1 to C4. The status column
-says whether that test or run exists and passes on the design as it stands.
+says whether that test or run exists and passes on the design as it stands
+(bench at commit ``fe21410``, layout at run place_1).
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ says whether that test or run exists and passes on the design as it stands.
      - bench runs ``classmap`` (split wordline, alternating channels, abort
        then retry) and ``reset_clk`` (reset in mid-packet, retry, first
        packet after reset with the vertical bit)
-     - open
+     - passes
    * - R2
      - Each pair of macros puts 2 x 348 Metal2 pins into an 80 um channel.
        With stock 40 um halos the channel has no rows, half of the ``A_DOUT``
@@ -43,7 +44,7 @@ says whether that test or run exists and passes on the design as it stands.
      - floorplan check in CI (halos, channel regions, orientation); the
        global-route congestion map of the first routed run; electrical
        check on SRAM nets
-     - open
+     - floorplan check passes; global route and electrical check not run yet
    * - R3
      - Every packet starts a new group of 160 cells, so the read rate depends
        on packet length, and one idle cycle per group would drop a full
@@ -54,7 +55,7 @@ says whether that test or run exists and passes on the design as it stands.
        steady state over packets of five blocks.
      - bench ``workload`` (``FIGURE read_cells_per_cycle``) and ``lengths``
        (formula for 1, 2, 5 and 512 blocks)
-     - open
+     - passes
    * - R4
      - Tied path metrics are common, and the decision rule left the start
        state, the decision time, the flush at ``tlast`` and frame 0 open, so
@@ -65,7 +66,7 @@ says whether that test or run exists and passes on the design as it stands.
        candidate, and one traceback at the last frame sends the rest.
      - bench ``ties`` (all-zero payloads, repeated frames, one-block packets)
        and ``stalls`` against the model
-     - open
+     - passes
    * - R5
      - ``rst_n`` dropped ``lvl_out_tvalid`` without ``tlast`` and the page
        buffer kept the packet open; the LDPC engine continued a cut packet
@@ -75,7 +76,7 @@ says whether that test or run exists and passes on the design as it stands.
        input takes its next beat as a first beat, and no stream port accepts
        a beat during the reset.
      - bench ``reset_clk``
-     - open
+     - passes
    * - R6
      - With ``clk`` stopped an APB access hung the CPU bus, and a short
        ``rst_n`` between two accesses silently restored the tables.
@@ -83,7 +84,7 @@ says whether that test or run exists and passes on the design as it stands.
      - A 64-cycle timeout ends the access with ``pslverr``. ``CLKRST[0]``
        records every ``clk``-domain reset. The path enables reset to off.
      - bench ``apb``, ``reset_apb`` and ``reset_min``
-     - open
+     - passes
    * - R7
      - A table entry written during a read packet landed at a synchronizer-
        dependent edge, so cells near it decoded differently from run to run.
@@ -91,7 +92,7 @@ says whether that test or run exists and passes on the design as it stands.
      - A table write while a read packet is in the path completes with
        ``pslverr`` and has no effect.
      - bench ``tables``
-     - open
+     - passes
    * - R8
      - The SRAM's input hold (about 1 ns slow, 0.4 ns fast) against a scan
        flop's 0.37 ns clock-to-output needed delay cells on 584 nets; the read
@@ -103,7 +104,7 @@ says whether that test or run exists and passes on the design as it stands.
        stands in for the fast corner.
      - assertion in every bench run; hold-buffer share script and SRAM pin
        timing at both corners in the first routed run
-     - open
+     - assertion passes in every run; hold and SRAM pin timing need the routed run
    * - C1
      - The plan's map address stepped 128 words per block although a block
        takes 8, so blocks 0, 32, 64 and so on shared words 0 to 7 and packet
@@ -112,7 +113,7 @@ says whether that test or run exists and passes on the design as it stands.
      - Word ``8 * block + frame / 2``, SRAM ``word mod 8``, row ``block``.
      - bench ``classmap`` (a wordline written in 2-block packets, read in one
        8-block packet and in 1-block packets)
-     - open
+     - passes
    * - C2
      - One tag validated all 512 blocks, so classes left by an aborted packet
        or from power-up were scored once another packet set the tag.
@@ -121,7 +122,7 @@ says whether that test or run exists and passes on the design as it stands.
        block's valid bit at its first write, and a clean end turns pending
        blocks valid. A change of channel clears all.
      - bench ``classmap`` (abort then retry) and ``reset_clk``
-     - open
+     - passes
    * - C3
      - After a timeout, a new access reused the handshake that was still in
        flight, and the late acknowledge could not be attributed.
@@ -130,7 +131,7 @@ says whether that test or run exists and passes on the design as it stands.
        meanwhile end with ``pslverr`` at once. A timed-out write may still
        take effect.
      - bench ``apb`` (access while the timed-out request is outstanding)
-     - open
+     - passes
    * - C4
      - ``presetn`` cleared the held address and data while the ``clk`` side
        could still be using them, so a mixed write could land.
@@ -140,4 +141,4 @@ says whether that test or run exists and passes on the design as it stands.
        either.
      - bench ``reset_min`` (``presetn`` in every cycle of a write crossing:
        old or new value, never mixed)
-     - open
+     - passes

@@ -131,8 +131,30 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as tall, with a core
 utilization of 46% counted as standard-cell area plus SRAM area over core
-area. The eight SRAMs (784.48 x 191.34 um) make 1.201 mm2. The outline is
-derived from the trial netlist in the run records and frozen with the RTL.
+area. The outline is derived from the trial netlist (run place_1), after scan
+replacement and the tie cells of the SRAMs' constant pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after scan replacement
+     - 1,124,016 um2
+   * - eight SRAMs of 784.48 x 191.34 um
+     - 1,200,830 um2
+   * - core area at 46%
+     - 5,054,013 um2
+   * - core, 5,744 sites by 486 rows
+     - 2757.12 x 1837.08 um (45.9%)
+   * - die
+     - 2766.72 x 1844.48 um, 1.5 to 1
+
+The plan expected 0.85 mm2 of standard cells. The netlist has 45,355 cells
+without synthesis buffers against a planned 32,000, because the plan left
+out the 1,024 per-block valid and pending bits of the class map, the stack
+multiplexers of the survivor storage and the wide lookup. The outline is
+proposed for the RTL freeze, which has not been declared yet.
 
 - The SRAMs stand in two towers of four, flush with the north edge, SRAMs 0
   to 3 in the north-west corner and 4 to 7 in the north-east corner. In each

@@ -50,7 +50,8 @@ been routed yet, and no run has reached DRC.
      - n/a
      - 1,166,930
 
-The floorplan arithmetic is in `floorplan <floorplan.rst>`_. The picture below shows run place_1 after global
+The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
+`lanes <lanes.rst>`_. The picture below shows run place_1 after global
 placement, with the SRAM keep-outs (red), the fences (green), the TopMetal1 and Metal5 straps and the
 standard cells (grey). It is written by ``make image``.
 
