@@ -22,7 +22,7 @@ Clocks and resets
    * - ``presetn``
      - reset of the ``pclk`` domain, active low, asserted asynchronously, released through a two-stage synchronizer
    * - ``test_mode``
-     - 0 in operation; 1 bypasses both reset synchronizers for scan
+     - 0 in operation; 1 bypasses both reset synchronizers for scan, and ``CLKRST[1]`` then follows ``rst_n`` at once
    * - ``scan_en``
      - 0 in operation; 1 shifts the scan chains and opens every clock gate
    * - ``scan_in[15:0]``, ``scan_out[15:0]``

@@ -1512,6 +1512,22 @@ module cmc_tb;
     apb_expect(PRG_COUNT, 32'(prg_sent % 65536), "PRG_COUNT when idle");
     apb_expect(RD_COUNT, 32'(rd_sent % 65536), "RD_COUNT when idle");
     apb_expect(ERROR, 32'h0, "ERROR after clean traffic");
+
+    // Test mode bypasses the reset synchronizers, so CLKRST[1] follows rst_n at once.
+    test_mode = 1'b1;
+    @(posedge pclk);
+    #1.0;
+    rst_n = 1'b0;
+    clear_streams();
+    apb_expect(CLKRST, 32'h1, "CLKRST in test mode while rst_n is low");
+    @(posedge pclk);
+    #1.0;
+    rst_n = 1'b1;
+    apb_access(1'b0, CLKRST, '0, rdata, error, cycles);
+    if (error || rdata[1] !== 1'b1)
+      fail($sformatf("CLKRST[1] in test mode right after rst_n rises: %08h, pslverr %0d", rdata, error));
+    test_mode = 1'b0;
+    pulse_clk_reset(200.0);
   endtask
 
   // table writes inside and between read packets
