@@ -327,7 +327,7 @@ module cmc #(
   logic [20*LANES-1:0] lane_gbm;
   logic [4*LANES-1:0]  lane_lvl;
   logic [LANES-1:0]    acs_enable;
-  logic                acs_first;
+  logic [LANES-1:0]    acs_first;
   logic                acs_decision_push;
   logic                acs_level_push;
   logic                acs_bank;
@@ -405,7 +405,7 @@ module cmc #(
       .gbm               (lane_gbm[20*k +: 20]),
       .lvl               (lane_lvl[4*k +: 4]),
       .acs_enable        (acs_enable[k]),
-      .acs_first         (acs_first),
+      .acs_first         (acs_first[k]),
       .acs_decision_push (acs_decision_push),
       .acs_level_push    (acs_level_push),
       .acs_bank          (acs_bank),

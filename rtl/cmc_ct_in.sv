@@ -23,7 +23,7 @@ module cmc_ct_in #(
 
   // ADD-COMPARE-SELECT STAGE
   output logic [LANES-1:0]     acs_enable,
-  output logic                 acs_first,
+  output logic [LANES-1:0]     acs_first,       // one copy per lane
   output logic                 acs_decision_push,
   output logic                 acs_level_push,
   output logic                 acs_bank,
@@ -426,7 +426,7 @@ module cmc_ct_in #(
       lookup_level_push <= 1'b0;
       lookup_bank <= 1'b0;
       acs_valid <= '0;
-      acs_first <= 1'b0;
+      acs_first <= '0;
       acs_decision_push <= 1'b0;
       acs_level_push <= 1'b0;
       acs_bank <= 1'b0;
@@ -437,7 +437,10 @@ module cmc_ct_in #(
       lookup_level_push <= (step >= 6'd8) & (step <= 6'd47);
       lookup_bank <= slot_bank;
       acs_valid <= lookup_valid;
-      acs_first <= lookup_first;
+      // One copy per lane, qualified by its own valid bit so that synthesis
+      // keeps them apart. A shared flop reached the 160 metric selects
+      // through a buffer tree that took 1.35 ns ahead of the recursion.
+      acs_first <= {LANES{lookup_first}} & lookup_valid;
       acs_decision_push <= lookup_decision_push;
       acs_level_push <= lookup_level_push;
       acs_bank <= lookup_bank;
