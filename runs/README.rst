@@ -49,6 +49,14 @@ been routed yet, and no run has reached DRC.
      - congestion 1.066
      - n/a
      - 1,166,930
+   * - `place_2 <place_2.rst>`_
+     - global placement
+     - +0.289
+     - 0.000
+     - -0.521
+     - congestion 1.062
+     - n/a
+     - 1,168,058
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The picture below shows run place_1 after global
