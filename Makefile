@@ -76,6 +76,24 @@ check-floorplan-fails:
 	grep 'FAIL signals are routed on Metal2 to TopMetal1' $(LOGS)/check_floorplan_fails.log
 	grep 'FAIL pin channel above' $(LOGS)/check_floorplan_fails.log
 
+# FOUR-STATE RESET CHECK
+.PHONY: fourstate fourstate-fails
+FOURSTATE = build/fourstate
+
+fourstate:
+	scripts/fourstate.sh . $(FOURSTATE)/rtl
+
+# The check must fail when lvl_out_tvalid loses its reset in a copy of the RTL.
+fourstate-fails:
+	rm -rf $(FOURSTATE)/broken
+	mkdir -p $(FOURSTATE)/broken
+	cp -r rtl $(FOURSTATE)/broken/
+	sed -i '/lvl_out_tvalid <= 1.b0;/d' $(FOURSTATE)/broken/rtl/cmc_enc_emit.sv
+	! cmp -s rtl/cmc_enc_emit.sv $(FOURSTATE)/broken/rtl/cmc_enc_emit.sv
+	! scripts/fourstate.sh $(FOURSTATE)/broken $(FOURSTATE)/broken > $(FOURSTATE)/broken.log 2>&1
+	grep '^UNKNOWN lvl_out_tvalid' $(FOURSTATE)/broken.log
+	grep '^FOURSTATE FAIL' $(FOURSTATE)/broken.log
+
 # SIGN-OFF CONSTRAINT CHECK
 early:
 	signoff run signoff/cmc.toml --early $(PLACED) --out build/signoff/cmc.early
