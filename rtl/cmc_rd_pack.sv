@@ -90,7 +90,10 @@ module cmc_rd_pack (
   // OUTPUT BUFFER
   // Two words deep, so that the take decision needs only registered state
   // and rd_out_tready only steers the port register.
-  logic [33:0] head_word;                  // {tuser, tlast, tdata}
+  logic [1:0]  head_control;               // {tuser, tlast}, reset so that no control output is unknown
+  logic [31:0] head_data;
+  logic        head_load_new;
+  logic        head_load_spare;
   logic [33:0] spare_word;
   logic [33:0] new_word;
   logic        push;
@@ -101,7 +104,10 @@ module cmc_rd_pack (
   assign push = take & emit;
   assign pop = rd_out_tvalid & rd_out_tready;
   assign rd_out_tvalid = word_count != 2'd0;
-  assign {rd_out_tuser, rd_out_tlast, rd_out_tdata} = head_word;
+  assign head_load_new = ((word_count == 2'd0) | ((word_count == 2'd1) & pop)) & push;
+  assign head_load_spare = !((word_count == 2'd0) | ((word_count == 2'd1) & pop)) & pop;
+  assign {rd_out_tuser, rd_out_tlast} = head_control;
+  assign rd_out_tdata = head_data;
   assign rd_busy = packets_finished != packets_started;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,13 +124,21 @@ module cmc_rd_pack (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_control <= '0;
+    end else if (head_load_new) begin
+      head_control <= new_word[33:32];
+    end else if (head_load_spare) begin
+      head_control <= spare_word[33:32];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if ((word_count == 2'd0) | ((word_count == 2'd1) & pop)) begin
-      if (push) begin
-        head_word <= new_word;
-      end
-    end else if (pop) begin
-      head_word <= spare_word;
+    if (head_load_new) begin
+      head_data <= new_word[31:0];
+    end else if (head_load_spare) begin
+      head_data <= spare_word[31:0];
     end
     if (push & (word_count != 2'd0) & !((word_count == 2'd1) & pop)) begin
       spare_word <= new_word;
