@@ -75,6 +75,15 @@ that output::
     UNKNOWN lvl_out_tvalid = 'hX at 102.120 ns (clk falling)
     FOURSTATE FAIL 3 outputs unknown, first lvl_out_tvalid = 'hX at 102.120 ns (clk falling)
 
+Fix
+---
+
+The read packer's output register now resets its tlast and tuser bits and leaves the data bits without a
+reset (commit "Reset the tlast and tuser bits of the read output register"). ``make fourstate`` then passes::
+
+    Checked 1170 clock edges from 100.500 ns to 3593.000 ns
+    FOURSTATE PASS no unknown output after both resets
+
 Not covered
 -----------
 
