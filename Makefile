@@ -94,6 +94,36 @@ fourstate-fails:
 	grep '^UNKNOWN lvl_out_tvalid' $(FOURSTATE)/broken.log
 	grep '^FOURSTATE FAIL' $(FOURSTATE)/broken.log
 
+# SCAN SHIFT SIMULATION
+SCAN_DIR = build/scan
+SCAN_NETLIST = $(SCAN_DIR)/cmc_scan.v
+SCAN_REPORT = $(WORK_HOME)/reports/ihp-sg13g2/cmc/base/scan_chains.rpt
+SCAN_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SCAN_CHECK = python3 scripts/scan_shift.py --threads 2 --liberty $(SCAN_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	--macro-liberty $(SCAN_LIBS)/$(SRAM)_slow_1p08V_125C.lib
+
+SCAN_WRITE = mkdir -p $(SCAN_DIR) && SCAN_PLACED=$(PLACED) SCAN_NETLIST=$(SCAN_NETLIST) \
+	openroad -no_init -no_splash -threads 2 -exit scripts/scan_shift.tcl
+
+.PHONY: scan-shift scan-shift-fails
+
+# Another database can be checked with PLACED=<odb>, so the netlist is written on every run.
+scan-shift:
+	$(SCAN_WRITE)
+	$(SCAN_CHECK) $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_DIR)/stitched
+
+# The check must fail on a netlist in which scan_in[3] and scan_in[4] are swapped at their first flops.
+scan-shift-fails:
+	$(SCAN_WRITE)
+	sed -e 's/\.SCD(scan_in\[3\])/.SCD(scan_in[x])/' -e 's/\.SCD(scan_in\[4\])/.SCD(scan_in[3])/' \
+		-e 's/\.SCD(scan_in\[x\])/.SCD(scan_in[4])/' $(SCAN_NETLIST) > $(SCAN_DIR)/cmc_swapped.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/cmc_swapped.v
+	! $(SCAN_CHECK) $(SCAN_DIR)/cmc_swapped.v $(SCAN_REPORT) $(SCAN_DIR)/swapped > $(SCAN_DIR)/swapped.log 2>&1
+	cat $(SCAN_DIR)/swapped.log
+	grep -E '^ +3 .* FAIL ends at scan_out\[4\],.*scan_out does not return' $(SCAN_DIR)/swapped.log
+	grep -E '^ +4 .* FAIL ends at scan_out\[3\],.*scan_out does not return' $(SCAN_DIR)/swapped.log
+	grep '^FAIL 2 of 16 chains$$' $(SCAN_DIR)/swapped.log
+
 # SIGN-OFF CONSTRAINT CHECK
 early:
 	signoff run signoff/cmc.toml --early $(PLACED) --out build/signoff/cmc.early
