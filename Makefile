@@ -40,6 +40,30 @@ place: floorplan
 	$(ORFS) 3_3_place_gp
 	$(MAKE) --no-print-directory check-place
 
+# CLOCK TREE AND GLOBAL ROUTE
+# Both go on from the global placement that make place left in WORK_HOME, at six threads. The stages are
+# named one by one, so that a newer source file does not restart synthesis.
+cts global-route: override NUM_CORES := 6
+
+cts: $(SRAM_LIBS)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+
+global-route:
+	$(ORFS) do-5_1_grt
+
+# Congestion picture for runs/, with the overflow after the router's fifth pass (orange) and at its end
+# (red). A clean route writes no final report.
+REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/cmc/base
+CONGESTION_IMAGE ?= runs/congestion.png
+congestion-image:
+	echo "read_db $(RESULTS)/4_cts.odb" > $(WORK_HOME)/congestion.tcl
+	echo "write_def $(WORK_HOME)/4_cts.def" >> $(WORK_HOME)/congestion.tcl
+	$(OPENROAD) $(WORK_HOME)/congestion.tcl
+	klayout -zz -r flow/congestion_image.py -rd def_file=$(WORK_HOME)/4_cts.def \
+		-rd sram_lef=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef \
+		-rd early_report=$(REPORTS)/congestion-5.rpt -rd final_report="$(wildcard $(REPORTS)/congestion.rpt)" \
+		-rd png_file=$(CONGESTION_IMAGE) -rd width=900
+
 # The checks read the flow's settings as ORFS resolves them, command-line overrides included.
 SETTINGS = $(WORK_HOME)/flow_settings.txt
 SETTING_NAMES = SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \

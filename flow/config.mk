@@ -52,6 +52,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_pre.tcl
 
+# CLOCK TREE
+# CTS_ARGS replaces the stock flags, so the cluster size and buffer distance are given here. Leaves of
+# eight keep the tree within the Liberty fanout limit, and the tree gets no non-default rule because
+# repair_timing after it can stop with ODB-0445.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-distance_between_buffers 100 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CMC_SDC = $(FLOW_DIR)/cmc.sdc
+# The macros are clocked 0.9 ns ahead of their registers at the slow corner, by late arrivals. Early
+# and late derates over the 4 ns insertion delay take about 0.2 ns of the 0.7 ns that the holds need.
+export CMC_SRAM_SKEW = 0.9
+export HOLD_SLACK_MARGIN = 0.03
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
