@@ -43,7 +43,7 @@ place: floorplan
 # CLOCK TREE AND GLOBAL ROUTE
 # Both go on from the global placement that make place left in WORK_HOME, at six threads. The stages are
 # named one by one, so that a newer source file does not restart synthesis.
-cts global-route: override NUM_CORES := 6
+cts global-route congestion-image: override NUM_CORES := 6
 
 cts: $(SRAM_LIBS)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts

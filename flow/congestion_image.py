@@ -39,15 +39,23 @@ layout = db.Layout()
 layout.dbu = 0.01
 top = layout.create_cell("congestion")
 layers = {
-    "die": (layout.layer(1, 0), 0x404040, 1),
-    "sram": (layout.layer(2, 0), 0x8090a0, 1),
-    "channel": (layout.layer(3, 0), 0x30c030, 2),
-    "early": (layout.layer(4, 0), 0xf0a000, 0),
-    "final": (layout.layer(5, 0), 0xe00000, 0),
+    "die": (layout.layer(1, 0), 0x404040),
+    "sram": (layout.layer(2, 0), 0x8090a0),
+    "channel": (layout.layer(3, 0), 0x90d890),
+    "early": (layout.layer(4, 0), 0xf0a000),
+    "final": (layout.layer(5, 0), 0xe00000),
 }
-top.shapes(layers["die"][0]).insert(db.DBox(*die))
+
+
+# Outlines are drawn as solid rings 4 um wide, which reads better than a hatch at this scale.
+def ring(box):
+    outer = db.Region(db.Box(db.DBox(*box).to_itype(layout.dbu)))
+    return outer - outer.sized(-int(4 / layout.dbu))
+
+
+top.shapes(layers["die"][0]).insert(ring(die))
 for box in srams:
-    top.shapes(layers["sram"][0]).insert(db.DBox(*box))
+    top.shapes(layers["sram"][0]).insert(ring(box))
 for box in blockages:
     top.shapes(layers["channel"][0]).insert(db.DBox(*box))
 
@@ -61,12 +69,12 @@ for name, report in (("early", early_report), ("final", final_report)):
 
 view = lay.LayoutView()
 view.show_layout(layout, False)
-for name, (index, color, pattern) in layers.items():
+for name, (index, color) in layers.items():
     props = lay.LayerPropertiesNode()
     props.source_layer_index = index
     props.fill_color = color
     props.frame_color = color
-    props.dither_pattern = pattern
+    props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
 
 view.set_config("background-color", "#ffffff")
