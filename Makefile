@@ -12,7 +12,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 .PHONY: ci bench synth floorplan place check-place place-timing image check-floorplan check-floorplan-fails early clean
 
 # CONTINUOUS INTEGRATION
-ci: bench place check-floorplan check-floorplan-fails early
+ci: bench fourstate fourstate-fails place check-floorplan check-floorplan-fails early scan-shift scan-shift-fails
 
 bench:
 	signoff run signoff/cmc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/cmc.ci
