@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each run below decided something about the flow. The flow runs at 8 threads. Slack is in ns at the slow
-corner with ideal clocks, the hold figure is the worst over both corners, and area is the standard-cell area
-(the eight SRAMs add 1,200,830 um2). Overflow is the global placer's routability estimate, since no run has
-been routed yet, and no run has reached DRC.
+Each run below decided something about the flow. The flow runs at 8 threads through global placement and
+at 6 from there on. Slack is in ns at the slow corner, with ideal clocks through placement and with the
+built tree from then on, the hold figure is the worst over both corners, and area is the standard-cell area
+(the eight SRAMs add 1,200,830 um2). Overflow is the global placer's routability estimate through placement
+and the global router's count of overflowing gcells from then on. No run has reached DRC.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +50,46 @@ been routed yet, and no run has reached DRC.
      - congestion 1.066
      - n/a
      - 1,166,930
+   * - `detail_place_1 <detail_place_1.rst>`_
+     - detailed placement
+     - +0.13
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - 1,167,294
+   * - `cts_1 <cts_1.rst>`_
+     - clock tree
+     - +0.011
+     - 0.000
+     - +0.029
+     - n/a
+     - n/a
+     - 1,338,962
+   * - `cts_2 <cts_2.rst>`_
+     - clock tree
+     - +0.011
+     - 0.000
+     - +0.028
+     - n/a
+     - n/a
+     - 1,334,976
+   * - `global_route_1 <global_route_1.rst>`_
+     - global route, stopped in antenna repair
+     - -0.092
+     - n/a
+     - n/a
+     - 6 at Metal3 0.5, 0 at 0.4
+     - n/a
+     - n/a
+   * - `global_route_2 <global_route_2.rst>`_
+     - global route, without antenna repair
+     - -0.046
+     - -0.087
+     - +0.030
+     - 0
+     - n/a
+     - 1,338,570
    * - `place_2 <place_2.rst>`_
      - global placement
      - +0.289
@@ -64,3 +105,5 @@ placement, with the SRAM keep-outs (red), the fences (green), the TopMetal1 and 
 standard cells (grey). It is written by ``make image``.
 
 .. image:: place.png
+
+The congestion picture of run global_route_2 is in its record and is written by ``make congestion-image``.
