@@ -83,7 +83,9 @@ Slack is in ns with global-route parasitics, after repair.
 
 The worst setup path is the add-compare-select step from u_ct_in.acs_first to
 gen_lane[0].u_lane.path_metric[39]. As in place_1, that one register drives all four lanes through a
-buffer tree before the step's own logic starts, and a copy of it in each lane is the fix. The worst hold
+buffer tree before the step's own logic starts, and a copy of it in each lane is the fix. That copy is already
+in the RTL (run place_2, +0.19 ns at global placement), but this run started from place_1's netlist, so the
+clock tree and global route have still to be rerun on it. The worst hold
 paths are scan shifts into SCD pins (u_classmap.central[55], +0.085 ns at slow) and, at the fast corner,
 u_classmap.gen_pair[0].read_arriving at +0.030 ns, which is the repair margin.
 
