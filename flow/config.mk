@@ -72,3 +72,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+
+# The stock antenna repair on the global route ran over 50 minutes on one thread and was stopped, so the
+# antennas are repaired on the detailed route, where the router's own wires are checked.
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FILL
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,5 +1,6 @@
 include = "signoff/cmc.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/cmc/synth.v"
@@ -8,6 +9,16 @@ gds = "build/cmc/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The kit's SRAM Liberty gives A_DOUT a capacitance limit of 6.4e-14 in a library counted in pF, which no
+# cell meets. The SDC sets the intended 64 fF on these pins.
+[[timing.macro_pin]]
+name = "u_classmap.gen_sram*.u_sram.u_macro/A_DOUT*"
+reason = "Liberty capacitance limit in the wrong unit; held to the SDC's 64 fF"
+
+# At this die size the kit's extra rules take over an hour, and a release leaves them out too.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
