@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base $(FLOW_ARGS)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: ci bench synth floorplan place check-place place-timing image check-floorplan check-floorplan-fails early clean
+.PHONY: ci bench synth floorplan place cts global-route route final check-place place-timing image check-floorplan check-floorplan-fails early clean
 
 # CONTINUOUS INTEGRATION
 ci: bench fourstate fourstate-fails place check-floorplan check-floorplan-fails early scan-shift scan-shift-fails
@@ -63,6 +63,19 @@ congestion-image:
 		-rd sram_lef=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef \
 		-rd early_report=$(REPORTS)/congestion-5.rpt -rd final_report="$(wildcard $(REPORTS)/congestion.rpt)" \
 		-rd png_file=$(CONGESTION_IMAGE) -rd width=900
+
+# DETAILED ROUTE, FILL AND GDS
+# Each goes on from the stage before it in WORK_HOME, at eight threads. final.odb and final.gds are the files
+# that sign-off reads.
+route final: override NUM_CORES := 8
+
+route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final:
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.odb $(WORK_HOME)/final.odb
+	cp $(RESULTS)/6_final.gds $(WORK_HOME)/final.gds
 
 # The checks read the flow's settings as ORFS resolves them, command-line overrides included.
 SETTINGS = $(WORK_HOME)/flow_settings.txt
@@ -152,5 +165,47 @@ scan-shift-fails:
 early:
 	signoff run signoff/cmc.toml --early $(PLACED) --out build/signoff/cmc.early
 
+include scripts/checks.mk
+
 clean:
 	rm -rf $(WORK_HOME) build/signoff/cmc.early
+
+# SIGN-OFF
+# make signoff builds the block from synthesis to GDS in build/ and then runs every sign-off check and the
+# project's own checks, each with its failing demonstration. A failing check does not stop the others, but
+# fails the target at the end.
+.PHONY: signoff signoff-checks
+SIGNOFF_OUT = build/signoff/cmc
+PROJECT_CHECKS = fourstate fourstate-fails check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
+	check-final check-final-fails check-current check-current-fails
+
+signoff:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory global-route
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	status=0; \
+	signoff run signoff/cmc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+		$(MAKE) --no-print-directory $$check PLACED=$(WORK_HOME)/final.odb || { echo "FAILED $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, since with both corners loaded the fast view
+# gets the slow clock-to-output delays.
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff:
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+		$(ORFS) do-generate_abstract CORNERS=$$corner && \
+		cp $(RESULTS)/cmc_$$corner.lib $(HANDOFF)/cmc_$$corner.lib || exit 1; \
+	done
+	cp $(RESULTS)/cmc.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(HANDOFF)/
+	cp $(WORK_HOME)/final.gds $(HANDOFF)/cmc.gds
+	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/

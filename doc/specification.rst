@@ -94,6 +94,40 @@ held stable under that handshake (address, write data, direction, read data,
 error). The crossings are bounded by ``set_max_delay 8.5`` with
 ``-ignore_clock_latency`` and have no hold check.
 
+The built tree is measured on the final database at each corner, from the
+latest arrival of the rising edge at every register clock pin. Skew is the
+spread of these arrivals and insertion delay is their mean. The SRAM clock
+pins are left out of both, because the macros are clocked early on purpose,
+and their offset from the mean of their driving registers is reported
+separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Value
+     - Reason
+   * - ``clk`` register skew, slow corner
+     - at most 0.6 ns
+     - About 7% of the period. The tree spread by 0.46 ns in run cts_3 and
+       by 0.57 ns on global-route parasitics in run global_route_5.
+   * - ``clk`` register skew, fast corner
+     - at most 0.45 ns
+     - Skew works against hold on every short path at this corner, and each
+       extra delay cell lands in the congested center. The tree spread by
+       0.31 ns in run cts_3 and by 0.49 ns in run global_route_5.
+   * - ``clk`` mean insertion delay, slow corner
+     - at most 4.5 ns
+     - The 5% derates act on the unshared part of the tree, and over a 4 ns
+       tree they already take about 0.2 ns of the SRAM input holds.
+   * - ``clk`` mean insertion delay, fast corner
+     - at most 2.5 ns
+     - The slow bound carried over at the cells' speed ratio, with some room.
+   * - ``pclk`` register skew, both corners
+     - at most 0.6 ns
+     - The APB paths keep 10 ns of the 20 ns period inside the block, so the
+       bound only catches a broken tree.
+
 In scan shift (``test_mode`` and ``scan_en`` at 1) both clocks run at 40 ns.
 The reset synchronizers are bypassed by ``test_mode``, and every clock gate is
 opened by ``scan_en``. There are 16 chains, 15 on ``clk`` and one on

@@ -105,10 +105,12 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # reaches a macro in the cycle after a read, which makes the second cycle safe.
 set sram_clocks [get_pins u_classmap.gen_sram*.u_sram.u_macro/A_CLK]
 set sram_outputs [get_pins u_classmap.gen_sram*.u_sram.u_macro/A_DOUT*]
-# The kit's Liberty gives A_DOUT a capacitance limit of 6.4e-14 in a library counted in pF. The intended
-# 64 fF is set here, and sign-off holds these pins to it.
-set_max_capacitance 0.064 $sram_outputs
 set read_captures [get_pins u_classmap.gen_pair*.capture_data*/D]
 set_multicycle_path 2 -setup -from $sram_clocks -through $sram_outputs -to $read_captures
 # The hold check of the two-cycle read stays at the launch edge
 set_multicycle_path 1 -hold -from $sram_clocks -through $sram_outputs -to $read_captures
+
+# CLASS-MAP SRAM OUTPUTS
+# The kit's Liberty gives A_DOUT a capacitance limit of 6.4e-14 in a library counted in pF. The intended
+# 64 fF is set here, and sign-off holds these pins to it.
+set_max_capacitance 0.064 $sram_outputs

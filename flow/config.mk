@@ -81,3 +81,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # FILL
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
