@@ -98,6 +98,38 @@ and the global router's count of overflowing gcells from then on. No run has rea
      - congestion 1.062
      - n/a
      - 1,168,058
+   * - `cts_3 <cts_3.rst>`_
+     - clock tree
+     - +0.129
+     - 0.000
+     - +0.025
+     - n/a
+     - n/a
+     - 1,339,352
+   * - `global_route_3 <global_route_3.rst>`_
+     - global route, failed (GRT-0116)
+     - n/a
+     - n/a
+     - n/a
+     - 5
+     - n/a
+     - n/a
+   * - global_route_4, in `global_route_3 <global_route_3.rst>`_
+     - global route, failed (GRT-0116)
+     - n/a
+     - n/a
+     - n/a
+     - 4,904
+     - n/a
+     - n/a
+   * - `global_route_5 <global_route_5.rst>`_
+     - global route
+     - -0.115
+     - -0.201
+     - +0.030
+     - 0
+     - n/a
+     - 1,342,912
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The picture below shows run place_1 after global
