@@ -176,6 +176,7 @@ clean:
 # fails the target at the end.
 .PHONY: signoff signoff-checks
 SIGNOFF_OUT = build/signoff/cmc
+SIGNOFF_ARGS ?=
 PROJECT_CHECKS = fourstate fourstate-fails check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
 	check-final check-final-fails check-current check-current-fails
 
@@ -189,7 +190,7 @@ signoff:
 
 signoff-checks:
 	status=0; \
-	signoff run signoff/cmc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/cmc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check PLACED=$(WORK_HOME)/final.odb || { echo "FAILED $$check"; status=1; }; \
 	done; \

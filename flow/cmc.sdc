@@ -30,14 +30,20 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
+# test_mode bypasses both reset synchronizers, and scan_en shifts the chains and opens every clock gate.
+# Sign-off holds scan_en by case analysis in each mode. The flow leaves it free, so that its net gets a
+# buffer tree and the shift paths get hold repair, and times its setup only in sign-off's shift mode.
 if {$mode eq "shift"} {
   set test_value 1
 } else {
   set test_value 0
 }
-# test_mode bypasses both reset synchronizers, and scan_en shifts the chains and opens every clock gate
 set_case_analysis $test_value [get_ports test_mode]
-set_case_analysis $test_value [get_ports scan_en]
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis $test_value [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
