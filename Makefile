@@ -48,7 +48,9 @@ cts global-route congestion-image: override NUM_CORES := 6
 cts: $(SRAM_LIBS)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
+# The router writes a congestion report only where it overflows, so those of an earlier run are removed.
 global-route:
+	rm -f $(WORK_HOME)/reports/ihp-sg13g2/cmc/base/congestion*.rpt
 	$(ORFS) do-5_1_grt
 
 # Congestion picture for runs/, with the overflow after the router's fifth pass (orange) and at its end
@@ -210,3 +212,24 @@ handoff:
 	cp $(RESULTS)/cmc.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(HANDOFF)/
 	cp $(WORK_HOME)/final.gds $(HANDOFF)/cmc.gds
 	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/
+
+# TIMING ECO
+# Repairs the routed database of make final on the parasitics of the last sign-off run, routes the changed
+# nets again and writes the final stage of the variant eco, whose database and GDS then become final.odb
+# and final.gds.
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cmc/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco CMC_ECO_SETUP_MARGIN=0.03 CMC_ECO_HOLD_MARGIN=0.03 \
+	CMC_SLOW_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	CMC_FAST_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+.PHONY: eco
+eco: override NUM_CORES := 8
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(WORK_HOME)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(WORK_HOME)/final.gds

@@ -1,0 +1,71 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# SIGN-OFF PARASITICS
+# Repair starts from the extracted figures of the last sign-off run, one SPEF for each corner.
+read_spef -corner slow $::env(CMC_SLOW_SPEF)
+read_spef -corner fast $::env(CMC_FAST_SPEF)
+report_worst_slack -max
+report_worst_slack -min
+
+# PINS BEFORE REPAIR
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(CMC_ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(CMC_ECO_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# Every net whose pins were added, removed or moved loses its wires, so that the router routes it again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 930 "$rerouted nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set arguments ""
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$arguments -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$arguments -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
