@@ -188,6 +188,9 @@ signoff:
 	$(MAKE) --no-print-directory global-route
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco-parasitics
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-install
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
@@ -214,15 +217,20 @@ handoff:
 	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/
 
 # TIMING ECO
-# Repairs the routed database of make final on the parasitics of the last sign-off run, routes the changed
-# nets again and writes the final stage of the variant eco, whose database and GDS then become final.odb
-# and final.gds.
+# Repairs the routed database of make final on sign-off's extracted parasitics (make eco-parasitics), routes
+# the changed nets again and writes the final stage of the variant eco. make eco-install then makes its
+# database and GDS the files that sign-off reads.
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cmc/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco CMC_ECO_SETUP_MARGIN=0.03 CMC_ECO_HOLD_MARGIN=0.03 \
-	CMC_SLOW_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	CMC_FAST_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
-.PHONY: eco
-eco: override NUM_CORES := 8
+ECO_PARASITICS = build/signoff/cmc.parasitics
+ECO_SPEF = $(CURDIR)/$(ECO_PARASITICS)/parasitics
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco CMC_ECO_SLEW_MARGIN=20 CMC_ECO_SETUP_MARGIN=0.03 CMC_ECO_HOLD_MARGIN=0.05 \
+	CMC_SLOW_SPEF=$(ECO_SPEF)/slow_1p08V_125C.spef CMC_FAST_SPEF=$(ECO_SPEF)/fast_1p32V_m40C.spef
+.PHONY: eco eco-parasitics eco-install
+
+eco-parasitics:
+	signoff run signoff/cmc.toml --only parasitics --out $(ECO_PARASITICS)
+
+eco: override NUM_CORES := 6
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
@@ -231,5 +239,7 @@ eco:
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ECO_ORFS) do-6_report do-gds
+
+eco-install:
 	cp $(ECO_RESULTS)/6_final.odb $(WORK_HOME)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(WORK_HOME)/final.gds

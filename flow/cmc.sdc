@@ -99,9 +99,14 @@ if {$mode eq "func"} {
 }
 
 # CROSSINGS BETWEEN CLK AND PCLK
-# The two clocks are asynchronous, so every crossing is bounded in delay rather than cut
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# In func mode the two clocks are asynchronous, so every crossing is bounded in delay rather than cut. In
+# shift mode the tester drives both clocks in phase at 25 MHz, and setup between them is timed on their
+# common edges. The 8.5 ns bound cannot hold there, because test_mode takes rst_n, with its 10 ns outside,
+# straight into the pclk registers.
+if {$mode eq "func"} {
+  set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+  set_max_delay 8.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+}
 # Asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

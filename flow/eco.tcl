@@ -29,6 +29,56 @@ foreach net [$block getNets] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+# CLOCK FANOUT
+# The tree builder left the root buffers of some gated branches with 16 sinks, over the kit's limit of 8.
+# Each such buffer gets a twin on the same input, which takes the eastern half of the sinks.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  if {[llength $sinks] <= 8} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+  $twin setLocation {*}[$inst getLocation]
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  foreach iterm [$twin getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $twin_net
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  foreach entry [lrange $sinks [expr {[llength $sinks] / 2}] end] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  utl::info FLW 931 "[$net getName]: [llength $sinks] sinks shared with [$twin getName]"
+}
+global_connect
+
+repair_design -slew_margin $::env(CMC_ECO_SLEW_MARGIN) -cap_margin $::env(CMC_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(CMC_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CMC_ECO_HOLD_MARGIN) -verbose
 detailed_placement

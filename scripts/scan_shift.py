@@ -82,7 +82,7 @@ def trace_chains(instances, assigns):
         if "SCD" in pins:
             flops.add(name)
             scan_loads.setdefault(nets.find(pins["SCD"]), []).append(name)
-        elif master.startswith(BUFFERS) and "A" in pins:
+        elif master.startswith(BUFFERS) and "A" in pins and "X" in pins:
             buffer_loads.setdefault(nets.find(pins["A"]), []).append(nets.find(pins["X"]))
         for output in ("X", "Y", "GCLK"):
             if output in pins:
