@@ -374,6 +374,9 @@ and one access in flight. An access takes a few ``pclk`` cycles to cross to
 
 Unused bits read 0. Other addresses read 0 and ignore writes, without an
 error. ``CLKRST`` lives on ``pclk`` and answers without a crossing.
+In test mode a read of ``CLKRST`` completes without ``pslverr`` and returns in
+bit 1 the level of ``rst_n`` at the ``pclk`` edge that ends its setup phase, so
+a read sampled on the first edge after ``rst_n`` rises returns 1.
 
 An access completes with ``apb_pslverr`` and has no effect when:
 

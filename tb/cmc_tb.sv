@@ -1520,12 +1520,20 @@ module cmc_tb;
     rst_n = 1'b0;
     clear_streams();
     apb_expect(CLKRST, 32'h1, "CLKRST in test mode while rst_n is low");
-    @(posedge pclk);
-    #1.0;
-    rst_n = 1'b1;
-    apb_access(1'b0, CLKRST, '0, rdata, error, cycles);
-    if (error || rdata[1] !== 1'b1)
-      fail($sformatf("CLKRST[1] in test mode right after rst_n rises: %08h, pslverr %0d", rdata, error));
+
+    // rst_n rises 1 ns before the edge that ends the setup phase, so the read samples CLKRST on
+    // the first pclk edge after the release, before any clk or pclk synchronizer stage could pass it.
+    fork
+      apb_access(1'b0, CLKRST, '0, rdata, error, cycles);
+      begin
+        @(posedge pclk);
+        #19.0;
+        rst_n = 1'b1;
+      end
+    join
+    if (error || rdata !== 32'h3)
+      fail($sformatf("CLKRST in test mode sampled on the first pclk edge after rst_n rises: %08h, pslverr %0d", rdata, error));
+    apb_expect(CLKRST, 32'h3, "CLKRST in test mode after rst_n");
     test_mode = 1'b0;
     pulse_clk_reset(200.0);
   endtask
