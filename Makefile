@@ -243,3 +243,9 @@ eco:
 eco-install:
 	cp $(ECO_RESULTS)/6_final.odb $(WORK_HOME)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(WORK_HOME)/final.gds
+
+# Picture of the routed block for the README and runs/, with the signal routing of Metal2 to Metal5
+ROUTED_IMAGE ?= runs/routed.png
+FINAL_DEF ?= $(ECO_RESULTS)/6_final.def
+routed-image:
+	klayout -zz -r flow/routed_image.py -rd def_file=$(FINAL_DEF) -rd png_file=$(ROUTED_IMAGE) -rd width=900
