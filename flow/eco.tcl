@@ -29,6 +29,57 @@ foreach net [$block getNets] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+# SCAN PORT BUFFERS
+# The chains are stitched to the scan ports after the flow has buffered its ports, so the first and last
+# flops of some chains meet their ports directly. Each such port gets a buffer of its own.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads {}
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_antenna* [$master getName]]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffered
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT" && ($buffered == 1 && [llength $loads] == 1)} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT" && $buffered == 1 && [llength [$net getITerms]] == 1} {
+    continue
+  }
+  set location [[lindex [$bterm getBPins] 0] getBBox]
+  set stem [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer "${stem}_buffer"]
+  $buffer setLocation [$location xMin] [$location yMin]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block "${stem}_port"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  utl::info FLW 932 "$name gets a port buffer"
+}
+
 # CLOCK FANOUT
 # The tree builder left the root buffers of some gated branches with 16 sinks, over the kit's limit of 8.
 # Each such buffer gets a twin on the same input, which takes the eastern half of the sinks.
@@ -78,7 +129,10 @@ foreach net [$block getNets] {
 }
 global_connect
 
-repair_design -slew_margin $::env(CMC_ECO_SLEW_MARGIN) -cap_margin $::env(CMC_ECO_SLEW_MARGIN) -verbose
+# Long nets are cut at CMC_ECO_WIRE_LENGTH, so that the diodes of the antenna repair below land on short
+# nets and cannot break the slew limit again.
+repair_design -max_wire_length $::env(CMC_ECO_WIRE_LENGTH) -slew_margin $::env(CMC_ECO_SLEW_MARGIN) \
+  -cap_margin $::env(CMC_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(CMC_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CMC_ECO_HOLD_MARGIN) -verbose
 detailed_placement
@@ -109,10 +163,11 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$arguments -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-if {[check_antennas]} {
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$arguments -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

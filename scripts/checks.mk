@@ -89,11 +89,17 @@ check-final-fails:
 	grep '^FAIL clk skew at fast' $(CHECKS_DIR)/final_broken.log
 
 # GRID CURRENT DENSITY
+# Sign-off's grid model has neither widths nor cut counts, so both come from the supply shapes of the
+# routed database.
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 IR_DIR ?= $(SIGNOFF_OUT)/ir
+GRID_SHAPES = $(CHECKS_DIR)/current/grid_shapes.csv
+WRITE_GRID_SHAPES = FINAL_ODB=$(FINAL_ODB) GRID_SHAPES=$(GRID_SHAPES) \
+	openroad -no_init -no_splash -threads 1 -exit scripts/grid_shapes.tcl
 
 check-current:
-	python3 scripts/check_current.py --lef $(TECH_LEF) $(IR_DIR)
+	$(WRITE_GRID_SHAPES)
+	python3 scripts/check_current.py --lef $(TECH_LEF) --shapes $(GRID_SHAPES) $(IR_DIR)
 
 # The check must fail on a copy of the results in which the VDD segment with the largest current carries
 # a hundred times as much.
@@ -104,10 +110,12 @@ SCALE_WORST = awk -F, -v OFS=, 'FNR == NR { if (FNR == 1) { for (i = 1; i <= NF;
 check-current-fails:
 	rm -rf $(CHECKS_DIR)/ir_overrun
 	mkdir -p $(CHECKS_DIR)/ir_overrun
+	$(WRITE_GRID_SHAPES)
 	cp $(IR_DIR)/*.current.csv $(CHECKS_DIR)/ir_overrun/
 	$(SCALE_WORST) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VDD.current.csv > $(CHECKS_DIR)/ir_overrun/VDD.current.csv
 	! cmp -s $(IR_DIR)/VDD.current.csv $(CHECKS_DIR)/ir_overrun/VDD.current.csv
-	! python3 scripts/check_current.py --lef $(TECH_LEF) $(CHECKS_DIR)/ir_overrun > $(CHECKS_DIR)/ir_overrun.log 2>&1
+	! python3 scripts/check_current.py --lef $(TECH_LEF) --shapes $(GRID_SHAPES) $(CHECKS_DIR)/ir_overrun \
+		> $(CHECKS_DIR)/ir_overrun.log 2>&1
 	cat $(CHECKS_DIR)/ir_overrun.log
 	grep '^FAIL VDD.current.csv line [0-9]*: .* carries .* (ratio ' $(CHECKS_DIR)/ir_overrun.log
 	grep '^FAIL current density' $(CHECKS_DIR)/ir_overrun.log
