@@ -202,17 +202,17 @@ signoff-checks:
 	exit $$status
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own, since with both corners loaded the fast view
-# gets the slow clock-to-output delays.
+# The views come from the final stage of the ECO. Each corner's timing view is written in a session of its
+# own, since with both corners loaded the fast view gets the slow clock-to-output delays.
 HANDOFF = build/handoff
 .PHONY: handoff
 handoff:
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner && \
-		cp $(RESULTS)/cmc_$$corner.lib $(HANDOFF)/cmc_$$corner.lib || exit 1; \
+		$(ECO_ORFS) do-generate_abstract CORNERS=$$corner && \
+		cp $(ECO_RESULTS)/cmc_$$corner.lib $(HANDOFF)/cmc_$$corner.lib || exit 1; \
 	done
-	cp $(RESULTS)/cmc.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(HANDOFF)/
+	cp $(ECO_RESULTS)/cmc.lef $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc $(HANDOFF)/
 	cp $(WORK_HOME)/final.gds $(HANDOFF)/cmc.gds
 	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/
 
@@ -223,9 +223,9 @@ handoff:
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cmc/eco
 ECO_PARASITICS = build/signoff/cmc.parasitics
 ECO_SPEF = $(CURDIR)/$(ECO_PARASITICS)/parasitics
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco CMC_ECO_WIRE_LENGTH=500 CMC_ECO_SLEW_MARGIN=20 CMC_ECO_SETUP_MARGIN=0.03 CMC_ECO_HOLD_MARGIN=0.05 \
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco CMC_ECO_SLEW_MARGIN=20 CMC_ECO_SETUP_MARGIN=0.03 CMC_ECO_HOLD_MARGIN=0.05 \
 	CMC_SLOW_SPEF=$(ECO_SPEF)/slow_1p08V_125C.spef CMC_FAST_SPEF=$(ECO_SPEF)/fast_1p32V_m40C.spef
-.PHONY: eco eco-parasitics eco-install
+.PHONY: eco eco-final eco-parasitics eco-install
 
 eco-parasitics:
 	signoff run signoff/cmc.toml --only parasitics --out $(ECO_PARASITICS)
@@ -238,6 +238,11 @@ eco:
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(MAKE) --no-print-directory eco-final
+
+# The final stage of the ECO alone, after a change to its hooks
+eco-final: override NUM_CORES := 6
+eco-final:
 	$(ECO_ORFS) do-6_report do-gds
 
 eco-install:

@@ -187,8 +187,14 @@ replacement and the tie cells of the SRAMs' constant pins:
 The plan expected 0.85 mm2 of standard cells. The netlist has 45,355 cells
 without synthesis buffers against a planned 32,000, because the plan left
 out the 1,024 per-block valid and pending bits of the class map, the stack
-multiplexers of the survivor storage and the wide lookup. The outline is
-proposed for the RTL freeze, which has not been declared yet.
+multiplexers of the survivor storage and the wide lookup.
+
+The RTL is frozen with the RTL files of commit ``4384257``, and this outline
+is frozen with it. The routed run signoff_2 met setup and hold in both modes
+at every corner on that RTL, and none of its remaining misses comes from the
+RTL. From here on an RTL change needs a reason from a report, a review finding
+or a failing test, and the die area of 2766.72 x 1844.48 um (5,103,160 um2) is
+a goal of the sign-off configuration.
 
 - The SRAMs stand in two towers of four, flush with the north edge, SRAMs 0
   to 3 in the north-west corner and 4 to 7 in the north-east corner. In each

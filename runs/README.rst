@@ -5,7 +5,9 @@ Each run below decided something about the flow. The flow runs at 8 threads thro
 at 6 from there on. Slack is in ns at the slow corner, with ideal clocks through placement and with the
 built tree from then on, the hold figure is the worst over both corners, and area is the standard-cell area
 (the eight SRAMs add 1,200,830 um2). Overflow is the global placer's routability estimate through placement
-and the global router's count of overflowing gcells from then on. No run has reached DRC.
+and the global router's count of overflowing gcells from then on. DRC is the count of sign-off's deck
+markers (main rules), and slack in the sign-off rows is sign-off's, in func mode at its slow corner, with the
+hold figure the worst over all corners.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +132,38 @@ and the global router's count of overflowing gcells from then on. No run has rea
      - 0
      - n/a
      - 1,342,912
+   * - `detail_route_1 <detail_route_1.rst>`_
+     - detailed route, stopped in antenna repair
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router violations
+     - n/a
+   * - `cts_4 <cts_4.rst>`_
+     - clock tree, stopped in global route
+     - -0.405
+     - -50.616
+     - +0.030
+     - n/a
+     - n/a
+     - 1,354,488
+   * - `signoff_1 <signoff_1.rst>`_
+     - GDS, whole sign-off (setup, hold from sign-off's extraction)
+     - -0.675
+     - -2.788
+     - -0.018
+     - 0
+     - 0
+     - 1,363,039
+   * - `eco_1 <eco_1.rst>`_, first round (signoff_2)
+     - GDS after the timing ECO, whole sign-off
+     - +0.156
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 1,366,766
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The picture below shows run place_1 after global
