@@ -41,4 +41,4 @@ Third round
 -----------
 
 The wire-length cut was taken out again. The third round keeps the port buffers and the repeated antenna
-repair, and is the final database of run signoff_3.
+repair, and is the final database of runs signoff_3 and signoff_4.
