@@ -129,10 +129,7 @@ foreach net [$block getNets] {
 }
 global_connect
 
-# Long nets are cut at CMC_ECO_WIRE_LENGTH, so that the diodes of the antenna repair below land on short
-# nets and cannot break the slew limit again.
-repair_design -max_wire_length $::env(CMC_ECO_WIRE_LENGTH) -slew_margin $::env(CMC_ECO_SLEW_MARGIN) \
-  -cap_margin $::env(CMC_ECO_SLEW_MARGIN) -verbose
+repair_design -slew_margin $::env(CMC_ECO_SLEW_MARGIN) -cap_margin $::env(CMC_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(CMC_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CMC_ECO_HOLD_MARGIN) -verbose
 detailed_placement
