@@ -151,11 +151,12 @@ scan-shift:
 	$(SCAN_WRITE)
 	$(SCAN_CHECK) $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_DIR)/stitched
 
-# The check must fail on a netlist in which scan_in[3] and scan_in[4] are swapped at their first flops.
+# The check must fail on a netlist in which scan_in[3] and scan_in[4] are swapped at their first flops or,
+# after the ECO, at their port buffers.
 scan-shift-fails:
 	$(SCAN_WRITE)
-	sed -e 's/\.SCD(scan_in\[3\])/.SCD(scan_in[x])/' -e 's/\.SCD(scan_in\[4\])/.SCD(scan_in[3])/' \
-		-e 's/\.SCD(scan_in\[x\])/.SCD(scan_in[4])/' $(SCAN_NETLIST) > $(SCAN_DIR)/cmc_swapped.v
+	sed -E -e 's/\.(SCD|A)\(scan_in\[3\]\)/.\1(scan_in[x])/' -e 's/\.(SCD|A)\(scan_in\[4\]\)/.\1(scan_in[3])/' \
+		-e 's/\.(SCD|A)\(scan_in\[x\]\)/.\1(scan_in[4])/' $(SCAN_NETLIST) > $(SCAN_DIR)/cmc_swapped.v
 	! cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/cmc_swapped.v
 	! $(SCAN_CHECK) $(SCAN_DIR)/cmc_swapped.v $(SCAN_REPORT) $(SCAN_DIR)/swapped > $(SCAN_DIR)/swapped.log 2>&1
 	cat $(SCAN_DIR)/swapped.log

@@ -6,7 +6,7 @@ by reviewers who had no part in it. Each finding below has its failing case,
 its severity, the fix now in the specification, and the test or run that covers
 it. A second reading of the plan added the cases C1 to C4. The status column
 says whether that test or run exists and passes on the design as it stands
-(bench at commit ``fe21410``, layout at runs place_1 and global_route_2).
+(bench and layout at run signoff_4).
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,9 @@ says whether that test or run exists and passes on the design as it stands
      - floorplan check in CI (halos, channel regions, orientation); the
        global-route congestion map of the first routed run; electrical
        check on SRAM nets
-     - floorplan check passes; global route has no overflow (global_route_2); electrical check not run yet
+     - done: floorplan check passes; global route has no overflow with Metal3 at 0.35 (global_route_5);
+       sign-off's electrical check finds no SRAM pin over its limit (signoff_4); its open misses are on
+       two class-map write-data nets outside the channels
    * - R3
      - Every packet starts a new group of 160 cells, so the read rate depends
        on packet length, and one idle cycle per group would drop a full
@@ -104,7 +106,9 @@ says whether that test or run exists and passes on the design as it stands
        stands in for the fast corner.
      - assertion in every bench run; hold-buffer share script and SRAM pin
        timing at both corners in the first routed run
-     - assertion passes in every run; SRAMs clocked 0.57 to 0.74 ns early at fast, hold met at global route with 0.70% hold buffers (global_route_2); the routed run is still to come
+     - done: assertion passes in every run; on the routed block hold is met at every corner in both
+       modes (signoff_4), with the SRAMs clocked 0.38 to 0.60 ns early at fast and hold buffers under
+       1% of cell area (``make check-final``)
    * - C1
      - The plan's map address stepped 128 words per block although a block
        takes 8, so blocks 0, 32, 64 and so on shared words 0 to 7 and packet

@@ -164,9 +164,25 @@ hold figure the worst over all corners.
      - 0
      - 0
      - 1,366,766
+   * - `signoff_3 <signoff_3.rst>`_
+     - GDS after the third ECO round, sign-off stopped in DRC
+     - +0.156
+     - 0.000
+     - +0.048
+     - 0
+     - n/a
+     - 1,367,130
+   * - `signoff_4 <signoff_4.rst>`_
+     - GDS, whole sign-off, electrical open
+     - +0.156
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 1,367,130
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
-`lanes <lanes.rst>`_. The picture below shows run place_1 after global
+`lanes <lanes.rst>`_. The routed block of signoff_4 is in runs/routed.png (``make routed-image``). The picture below shows run place_1 after global
 placement, with the SRAM keep-outs (red), the fences (green), the TopMetal1 and Metal5 straps and the
 standard cells (grey). It is written by ``make image``.
 
