@@ -41,10 +41,23 @@ Survivors
      - new case in the ``apb`` run: in test mode ``CLKRST[1]`` must read 1 in the first access after ``rst_n``
        rises. The mutant, applied by hand, fails it.
    * - ``gen_pair[1].driver_menable`` in ``u_classmap`` never reset
-     - open. The flop takes a defined value at the first clock edge inside the reset, and a stray access
-       before that can only touch map words whose blocks are invalid, so no output differs. No test was found.
+     - open, equivalent at the ports. The flop's input needs ``reading`` or ``write_pending``, both reset,
+       so it clears at the first ``clk`` edge inside the reset, which the minimum reset length with both
+       clocks running guarantees. Until then the access already loaded into the pair's drivers is carried
+       out instead of dropped. A read is never captured, since ``read_arriving`` is reset. A write changes
+       one word, but the reset clears every valid bit and the map is read only for a valid block, which
+       gets all eight words written again before it becomes valid.
    * - ``acs_decision_push`` in ``u_ct_in`` never reset
-     - open. It is defined after the first clock edge inside the reset, and the stacks it would shift are
-       rewritten before any traceback reads them. No test was found.
+     - open, equivalent at the ports. The flop is written only while ``running``, which is reset, so the
+       mutant keeps its old value (usually 1) through the reset and loads 0 at the end of step 0 of the first
+       slot. Its only use is ANDed with ``acs_enable``, which is 0 while ``running`` is 0 and is fed from the
+       reset ``lookup_valid``, so no lane pushes a decision while the two designs differ.
+
+The two lost-reset mutants were later applied by hand to a copy of the RTL and simulated beside the
+unchanged design in every bench run and in three runs with resets in mid-traffic, 40 of them aimed between
+a pair-1 driver edge and the SRAM edge. No output differed, while the mutated flops differed thousands of
+times. No port-level test can catch them. Sign-off's own equivalence proof, which would set them aside,
+stops undecided at its frame limit ("No output failed in 7 frames ... Reached limit on the number of
+timeframes (8)"), so they stay counted as survivors, and both bars are met with them.
 
 Gate-level simulation, equivalence and the scan-shift simulation have not been run.
