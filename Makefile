@@ -189,9 +189,7 @@ signoff:
 	$(MAKE) --no-print-directory global-route
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco-parasitics
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco-install
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
@@ -218,30 +216,44 @@ handoff:
 	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/
 
 # TIMING ECO
-# Repairs the routed database of make final on sign-off's extracted parasitics (make eco-parasitics), routes
-# the changed nets again and writes the final stage of the variant eco. make eco-install then makes its
-# database and GDS the files that sign-off reads.
-ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cmc/eco
-ECO_PARASITICS = build/signoff/cmc.parasitics
+# Two rounds repair the routed database on sign-off's extracted parasitics, route the changed nets again and
+# write the final stage of a variant: eco from the database of make final, eco2 from that of eco. The second
+# round is needed because repair_design sizes the buffers that it adds on wire-load models (EST-0027), which
+# carry no wire, so their loads show only in the next extraction. make eco-install makes a round's database
+# and GDS the files that sign-off reads, and make eco-parasitics extracts them for the next round.
+ECO_VARIANT ?= eco2
+ECO_START_eco = $(RESULTS)
+ECO_START_eco2 = $(WORK_HOME)/results/ihp-sg13g2/cmc/eco
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cmc/$(ECO_VARIANT)
+ECO_PARASITICS = build/signoff/cmc.parasitics.$(ECO_VARIANT)
 ECO_SPEF = $(CURDIR)/$(ECO_PARASITICS)/parasitics
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco CMC_ECO_SLEW_MARGIN=20 CMC_ECO_SETUP_MARGIN=0.03 CMC_ECO_HOLD_MARGIN=0.05 \
-	CMC_SLOW_SPEF=$(ECO_SPEF)/slow_1p08V_125C.spef CMC_FAST_SPEF=$(ECO_SPEF)/fast_1p32V_m40C.spef
-.PHONY: eco eco-final eco-parasitics eco-install
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CMC_ECO_SLEW_MARGIN=20 CMC_ECO_SETUP_MARGIN=0.03 \
+	CMC_ECO_HOLD_MARGIN=0.05 CMC_SLOW_SPEF=$(ECO_SPEF)/slow_1p08V_125C.spef \
+	CMC_FAST_SPEF=$(ECO_SPEF)/fast_1p32V_m40C.spef
+.PHONY: eco eco-round eco-final eco-parasitics eco-install
+
+eco:
+	$(MAKE) --no-print-directory eco-parasitics ECO_VARIANT=eco
+	$(MAKE) --no-print-directory eco-round ECO_VARIANT=eco
+	$(MAKE) --no-print-directory eco-install ECO_VARIANT=eco
+	$(MAKE) --no-print-directory eco-parasitics ECO_VARIANT=eco2
+	$(MAKE) --no-print-directory eco-round ECO_VARIANT=eco2
+	$(MAKE) --no-print-directory eco-install ECO_VARIANT=eco2
 
 eco-parasitics:
 	signoff run signoff/cmc.toml --only parasitics --out $(ECO_PARASITICS)
 
-eco: override NUM_CORES := 6
-eco:
+eco-round: override NUM_CORES := 6
+eco-round:
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_START_$(ECO_VARIANT))/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	for stage in eco_start 6_1_fill 6_final; do \
+		cp $(ECO_START_$(ECO_VARIANT))/6_final.sdc $(ECO_RESULTS)/$$stage.sdc || exit 1; \
+	done
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(MAKE) --no-print-directory eco-final
 
-# The final stage of the ECO alone, after a change to its hooks
+# The final stage of a round alone, after a change to its hooks
 eco-final: override NUM_CORES := 6
 eco-final:
 	$(ECO_ORFS) do-6_report do-gds

@@ -59,8 +59,13 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT" && $buffered == 1 && [llength [$net getITerms]] == 1} {
     continue
   }
-  set location [[lindex [$bterm getBPins] 0] getBBox]
+
+  # A port buffered in an earlier round can have a hold cell of a later repair ahead of its buffer.
   set stem [string map {[ _ ] {}} $name]
+  if {[$block findInst "${stem}_buffer"] ne "NULL"} {
+    continue
+  }
+  set location [[lindex [$bterm getBPins] 0] getBBox]
   set buffer [odb::dbInst_create $block $port_buffer "${stem}_buffer"]
   $buffer setLocation [$location xMin] [$location yMin]
   $buffer setPlacementStatus PLACED
@@ -107,10 +112,14 @@ foreach net [$block getNets] {
       set input [$iterm getNet]
     }
   }
-  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+  set twin_name "[$inst getName]_twin"
+  while {[$block findInst $twin_name] ne "NULL"} {
+    append twin_name _twin
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
   $twin setLocation {*}[$inst getLocation]
   $twin setPlacementStatus PLACED
-  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_[string range $twin_name [string length [$inst getName]]+1 end]"]
   $twin_net setSigType CLOCK
   foreach iterm [$twin getITerms] {
     if {[$iterm isInputSignal]} {
