@@ -139,6 +139,72 @@ foreach net [$block getNets] {
 global_connect
 
 repair_design -slew_margin $::env(CMC_ECO_SLEW_MARGIN) -cap_margin $::env(CMC_ECO_SLEW_MARGIN) -verbose
+
+# DRIVER SIZING
+# repair_design judges a net by its own wire estimate, which misses the routed detours around the SRAMs
+# (1,400 um of wire for 430 um between the pins), so it leaves such drivers over their limits. Each driver
+# over its capacitance limit, or of a pin over the slew limit, on the extracted parasitics gets the next
+# drive strength of its cell.
+proc over_limit_drivers {block} {
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators -corner slow
+  }
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {![$iterm isOutputSignal]} {
+      set iterm [[$iterm getNet] getFirstOutput]
+    }
+    if {$iterm ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+      lappend drivers [[$iterm getInst] getName]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc next_drive {master} {
+  if {[$master isSequential] || ![regexp {^(.*)_([0-9]+)$} [$master getName] -> family drive]} {
+    return NULL
+  }
+  set best NULL
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {[regexp "^${family}_(\[0-9\]+)\$" [$candidate getName] -> size] && $size > $drive
+          && [lsearch -exact $::env(DONT_USE_CELLS) [$candidate getName]] < 0
+          && ($best eq "NULL" || $size < $best_size)} {
+        set best $candidate
+        set best_size $size
+      }
+    }
+  }
+  return $best
+}
+
+for {set step 0} {$step < 3} {incr step} {
+  set resized 0
+  foreach name [over_limit_drivers $block] {
+    set inst [$block findInst $name]
+    set master [next_drive [$inst getMaster]]
+    if {$master ne "NULL"} {
+      utl::info FLW 933 "$name: [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+report_check_types -max_slew -max_capacitance -violators -corner slow
 repair_timing -setup -setup_margin $::env(CMC_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CMC_ECO_HOLD_MARGIN) -verbose
 detailed_placement
