@@ -217,18 +217,21 @@ handoff:
 
 # TIMING ECO
 # Two rounds repair the routed database on sign-off's extracted parasitics, route the changed nets again and
-# write the final stage of a variant: eco from the database of make final, eco2 from that of eco. The second
-# round is needed because repair_design sizes the buffers that it adds on wire-load models (EST-0027), which
-# carry no wire, so their loads show only in the next extraction. make eco-install makes a round's database
-# and GDS the files that sign-off reads, and make eco-parasitics extracts them for the next round.
+# write the final stage of a variant: eco from the database of make final, eco2 from that of eco. The first
+# sizes drivers, buffers and repairs timing. repair_design sizes the buffers that it adds on wire-load models
+# (EST-0027), which carry no wire, so their loads show only in the next extraction, and the second round
+# only sizes drivers on it. make eco-install makes a round's database and GDS the files that sign-off reads,
+# and make eco-parasitics extracts them for the next round.
 ECO_VARIANT ?= eco2
 ECO_START_eco = $(RESULTS)
 ECO_START_eco2 = $(WORK_HOME)/results/ihp-sg13g2/cmc/eco
+ECO_SIZING_ONLY_eco = 0
+ECO_SIZING_ONLY_eco2 = 1
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cmc/$(ECO_VARIANT)
 ECO_PARASITICS = build/signoff/cmc.parasitics.$(ECO_VARIANT)
 ECO_SPEF = $(CURDIR)/$(ECO_PARASITICS)/parasitics
-ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CMC_ECO_SLEW_MARGIN=20 CMC_ECO_SETUP_MARGIN=0.03 \
-	CMC_ECO_HOLD_MARGIN=0.05 CMC_SLOW_SPEF=$(ECO_SPEF)/slow_1p08V_125C.spef \
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CMC_ECO_SIZING_ONLY=$(ECO_SIZING_ONLY_$(ECO_VARIANT)) \
+	CMC_ECO_SLEW_MARGIN=20 CMC_ECO_SETUP_MARGIN=0.03 CMC_ECO_HOLD_MARGIN=0.05 CMC_SLOW_SPEF=$(ECO_SPEF)/slow_1p08V_125C.spef \
 	CMC_FAST_SPEF=$(ECO_SPEF)/fast_1p32V_m40C.spef
 .PHONY: eco eco-round eco-final eco-parasitics eco-install
 

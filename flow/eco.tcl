@@ -138,13 +138,12 @@ foreach net [$block getNets] {
 }
 global_connect
 
-repair_design -slew_margin $::env(CMC_ECO_SLEW_MARGIN) -cap_margin $::env(CMC_ECO_SLEW_MARGIN) -verbose
-
 # DRIVER SIZING
 # repair_design judges a net by its own wire estimate, which misses the routed detours around the SRAMs
-# (1,400 um of wire for 430 um between the pins), so it leaves such drivers over their limits. Each driver
-# over its capacitance limit, or of a pin over the slew limit, on the extracted parasitics gets the next
-# drive strength of its cell.
+# (1,400 um of wire for 430 um between the pins), and sizes the buffers that it adds on wire-load models.
+# Each driver over its capacitance limit, or of a pin over the slew limit, on the extracted parasitics first
+# gets the next drive strength of its cell. The last round does only this, so that it adds no net that the
+# extraction has not seen.
 proc over_limit_drivers {block} {
   with_output_to_variable report {
     report_check_types -max_slew -max_capacitance -violators -corner slow
@@ -205,8 +204,12 @@ for {set step 0} {$step < 3} {incr step} {
   }
 }
 report_check_types -max_slew -max_capacitance -violators -corner slow
-repair_timing -setup -setup_margin $::env(CMC_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(CMC_ECO_HOLD_MARGIN) -verbose
+
+if {!$::env(CMC_ECO_SIZING_ONLY)} {
+  repair_design -slew_margin $::env(CMC_ECO_SLEW_MARGIN) -cap_margin $::env(CMC_ECO_SLEW_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(CMC_ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(CMC_ECO_HOLD_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 

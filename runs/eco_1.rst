@@ -42,3 +42,65 @@ Third round
 
 The wire-length cut was taken out again. The third round keeps the port buffers and the repeated antenna
 repair, and is the final database of runs signoff_3 and signoff_4.
+
+Second pass on the extraction of signoff_4 (signoff_5)
+------------------------------------------------------
+
+signoff_4 left two class-map write-data nets over the slew and capacitance limits, driven by buf_1 cells
+that the third round's repair_design had added. repair_design sizes a new buffer on wire-load models
+(``EST-0027 no estimated parasitics. Using wire load models``), which carry no wire, so only the next
+extraction shows its load. The ECO therefore gained a second pass, the variant ``eco2``, which starts from
+the first pass's database and repairs on its extraction.
+
+Its first try stopped at once::
+
+    Error: eco.tcl, 81 invalid command name "NULL"
+
+Hold repair in the first pass had put a delay cell between ``scan_in[11]`` and ``scan_in[13]`` and their
+port buffers, so the port step took them for bare ports and tried to create buffers whose names already
+existed. The step now skips a port whose buffer exists, and a clock twin takes a free name.
+
+The pass then resized 4 buffers (among them ``wire32913`` and ``fanout32938``, buf_1 to buf_2), inserted 21
+buffers in 32 nets and 3 hold buffers, and routed 102 nets again, in 18 minutes at 6 threads. Sign-off on
+it (signoff_5) passed 29 checks, and electrical failed on two items::
+
+    fail pending/slew/*: nothing fails under the pending row cmc:electrical:slew/*: remove the row
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place25897/X 310.1 fF (at most 300), fanout33111/X 306.5 fF (at most 300)
+
+Every slew miss was gone. Both capacitance misses are buf_1 drivers of nets that run north from the class
+map to the pair-0 drivers above an SRAM. The routed wire detours round the SRAM: ``net25896`` has 1,398 um
+of wire (918 um on Metal3, 479 um on Metal2) for 428 um between its pins, and 0.31 pF of extracted wire.
+repair_design judges the net by its own Steiner estimate, about a third of that, and leaves it alone.
+
+Each pass therefore ends its repair_design with a sizing step. A driver over its capacitance limit, or
+the driver of a pin over the slew limit, on the extracted parasitics is given the next drive strength of
+its cell, up to three steps, and clock nets are left to the tree. Tried on signoff_5's database with its
+extraction, the step moved both drivers to buf_2 and left no pin over either limit::
+
+    [INFO FLW-0933] fanout33111: sg13g2_buf_1 to sg13g2_buf_2
+    [INFO FLW-0933] place25897: sg13g2_buf_1 to sg13g2_buf_2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff_4
+     - signoff_5
+   * - slew, pins over at slow
+     - 79
+     - 0
+   * - capacitance, pins over at slow
+     - 4 (worst 491.3 fF)
+     - 2 (worst 310.1 fF)
+   * - setup, func, slow (ns)
+     - +0.156
+     - +0.156
+   * - hold, func, fast (ns)
+     - +0.048
+     - +0.050
+   * - placed cells
+     - 69,462
+     - 69,490
+   * - standard-cell area (um2)
+     - 1,367,130
+     - 1,367,361
