@@ -144,7 +144,7 @@ global_connect
 # Each driver over its capacitance limit, or of a pin over the slew limit, on the extracted parasitics first
 # gets the next drive strength of its cell. The last round does only this, so that it adds no net that the
 # extraction has not seen.
-proc over_limit_drivers {block} {
+proc over_limit_drivers {} {
   with_output_to_variable report {
     report_check_types -max_slew -max_capacitance -violators -corner slow
   }
@@ -153,13 +153,11 @@ proc over_limit_drivers {block} {
     if {![string match *VIOLATED* $line]} {
       continue
     }
-    set name [lindex $line 0]
-    set slash [string last / $name]
-    if {$slash < 0} {
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin] != 1} {
       continue
     }
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set iterm [sta::sta_to_db_pin $pin]
     if {![$iterm isOutputSignal]} {
       set iterm [[$iterm getNet] getFirstOutput]
     }
@@ -190,7 +188,7 @@ proc next_drive {master} {
 
 for {set step 0} {$step < 3} {incr step} {
   set resized 0
-  foreach name [over_limit_drivers $block] {
+  foreach name [over_limit_drivers] {
     set inst [$block findInst $name]
     set master [next_drive [$inst getMaster]]
     if {$master ne "NULL"} {
