@@ -165,7 +165,7 @@ hold figure the worst over all corners.
      - 0
      - 1,366,766
    * - `signoff_3 <signoff_3.rst>`_
-     - GDS after the third ECO round, sign-off stopped in DRC
+     - GDS after the third ECO try, sign-off stopped in DRC
      - +0.156
      - 0.000
      - +0.048
@@ -180,6 +180,22 @@ hold figure the worst over all corners.
      - 0
      - 0
      - 1,367,130
+   * - signoff_5, in `eco_1 <eco_1.rst>`_
+     - GDS after a second ECO round with buffering, whole sign-off, two capacitance misses
+     - +0.156
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 1,367,361
+   * - `signoff_6 <signoff_6.rst>`_
+     - GDS after the sizing round, whole sign-off, SIGNOFF PASS
+     - +0.156
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 1,367,140
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The routed block of signoff_4 is in runs/routed.png (``make routed-image``). The picture below shows run place_1 after global

@@ -6,8 +6,8 @@ repairs it on sign-off's extracted parasitics, one SPEF for each corner. It remo
 buffers with more than 8 sinks, runs repair_design and repair_timing, legalizes, strips the wires of every
 net whose pins were added, removed or moved, routes those nets again and fills the rows.
 
-First round (signoff_2)
------------------------
+First try (signoff_2)
+---------------------
 
 On the parasitics of signoff_1 the stage split the four 16-sink roots in the output corner turn, fixed 58
 slew, 18 fanout and 51 capacitance violations with 73 buffers and 34 resized cells, and added 149 hold
@@ -28,39 +28,39 @@ landed on long nets in the channel of pair 2 and broke their slew. The scan chai
 flow has buffered its ports, so the end flops of 14 chains meet their ports directly. The capacitance
 misses are on buffers that repair_design added, whose new nets it could only estimate.
 
-Second round, stopped
----------------------
+Second try, stopped
+-------------------
 
 The stage then gained a buffer for each bare scan port and a repeated antenna repair, and cut nets at
 500 um (``repair_design -max_wire_length``) so that diodes would land on short nets. On the parasitics of
 signoff_1 repair_design found 1,055 long wires and inserted 1,598 buffers in 1,080 nets, so that 4,475
 nets had to be routed again. The incremental global route then ran on one thread for over 20 minutes
-without a line of output, and the round was stopped.
+without a line of output, and the try was stopped.
 
-Third round
------------
+Third try
+---------
 
-The wire-length cut was taken out again. The third round keeps the port buffers and the repeated antenna
+The wire-length cut was taken out again. The third try keeps the port buffers and the repeated antenna
 repair, and is the final database of runs signoff_3 and signoff_4.
 
-Second pass on the extraction of signoff_4 (signoff_5)
-------------------------------------------------------
+Second round on the extraction of signoff_4 (signoff_5)
+-------------------------------------------------------
 
 signoff_4 left two class-map write-data nets over the slew and capacitance limits, driven by buf_1 cells
-that the third round's repair_design had added. repair_design sizes a new buffer on wire-load models
+that the third try's repair_design had added. repair_design sizes a new buffer on wire-load models
 (``EST-0027 no estimated parasitics. Using wire load models``), which carry no wire, so only the next
-extraction shows its load. The ECO therefore gained a second pass, the variant ``eco2``, which starts from
-the first pass's database and repairs on its extraction.
+extraction shows its load. The ECO therefore gained a second round, the variant ``eco2``, which starts from
+the first round's database and repairs on its extraction.
 
 Its first try stopped at once::
 
     Error: eco.tcl, 81 invalid command name "NULL"
 
-Hold repair in the first pass had put a delay cell between ``scan_in[11]`` and ``scan_in[13]`` and their
+Hold repair in the first round had put a delay cell between ``scan_in[11]`` and ``scan_in[13]`` and their
 port buffers, so the port step took them for bare ports and tried to create buffers whose names already
 existed. The step now skips a port whose buffer exists, and a clock twin takes a free name.
 
-The pass then resized 4 buffers (among them ``wire32913`` and ``fanout32938``, buf_1 to buf_2), inserted 21
+The round then resized 4 buffers (among them ``wire32913`` and ``fanout32938``, buf_1 to buf_2), inserted 21
 buffers in 32 nets and 3 hold buffers, and routed 102 nets again, in 18 minutes at 6 threads. Sign-off on
 it (signoff_5) passed 29 checks, and electrical failed on two items::
 
@@ -72,10 +72,12 @@ map to the pair-0 drivers above an SRAM. The routed wire detours round the SRAM:
 of wire (918 um on Metal3, 479 um on Metal2) for 428 um between its pins, and 0.31 pF of extracted wire.
 repair_design judges the net by its own Steiner estimate, about a third of that, and leaves it alone.
 
-Each pass therefore ends its repair_design with a sizing step. A driver over its capacitance limit, or
-the driver of a pin over the slew limit, on the extracted parasitics is given the next drive strength of
-its cell, up to three steps, and clock nets are left to the tree. Tried on signoff_5's database with its
-extraction, the step moved both drivers to buf_2 and left no pin over either limit::
+Each round therefore begins its repair with a sizing step. A driver over its capacitance limit, or the
+driver of a pin over the slew limit, on the extracted parasitics is given the next drive strength of its
+cell, up to three steps, and clock nets are left to the tree. repair_design and repair_timing follow in the
+first round only. The second round only sizes, so that the last round adds no net that the extraction has
+not seen. Tried on signoff_5's database with its extraction, the step moved both drivers to buf_2 and left
+no pin over either limit::
 
     [INFO FLW-0933] fanout33111: sg13g2_buf_1 to sg13g2_buf_2
     [INFO FLW-0933] place25897: sg13g2_buf_1 to sg13g2_buf_2

@@ -1,5 +1,5 @@
-Sign-off of the third ECO round
-===============================
+Sign-off of the third ECO try
+=============================
 
 The third round of the ECO (see eco_1) buffered 31 scan ports, split the four 16-sink clock roots, added
 73 buffers for slew and capacitance and 149 hold buffers, and routed 1,343 nets again. Its antenna repair

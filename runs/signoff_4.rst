@@ -2,7 +2,7 @@ Sign-off of the final database
 ==============================
 
 This run is signoff_3's database after ``make eco-final`` renamed the two nets named like scan ports. The
-geometry is that of the third ECO round. ``make signoff-checks`` ran at 8 jobs.
+geometry is that of the third ECO try. ``make signoff-checks`` ran at 8 jobs.
 
 Sign-off
 --------
@@ -81,7 +81,7 @@ The open miss
 All slew and capacitance misses sit on two nets of the class-map write data. ``wire32913``, a ``buf_1``
 that the ECO's repair_design added on a net it could only estimate, drives a net of 1,050 by 480 um with
 8 antenna diodes (491 fF at slow). ``fanout32938``, also a ``buf_1``, drives 792 by 510 um. A second
-ECO round on this run's extracted parasitics would size these buffers up. It was not run.
+ECO round on this run's extracted parasitics sized them up (runs/eco_1.rst, run signoff_5).
 
 Project checks
 --------------
