@@ -6,7 +6,7 @@ by reviewers who had no part in it. Each finding below has its failing case,
 its severity, the fix now in the specification, and the test or run that covers
 it. A second reading of the plan added the cases C1 to C4. The status column
 says whether that test or run exists and passes on the design as it stands
-(bench and layout at run signoff_4).
+(bench and layout at run signoff_7).
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +45,7 @@ says whether that test or run exists and passes on the design as it stands
        global-route congestion map of the first routed run; electrical
        check on SRAM nets
      - done: floorplan check passes; global route has no overflow with Metal3 at 0.35 (global_route_5);
-       sign-off's electrical check finds no SRAM pin over its limit (signoff_4); its open misses are on
-       two class-map write-data nets outside the channels
+       sign-off's electrical check finds no pin over its limit, SRAM pins included (signoff_7)
    * - R3
      - Every packet starts a new group of 160 cells, so the read rate depends
        on packet length, and one idle cycle per group would drop a full
@@ -107,7 +106,7 @@ says whether that test or run exists and passes on the design as it stands
      - assertion in every bench run; hold-buffer share script and SRAM pin
        timing at both corners in the first routed run
      - done: assertion passes in every run; on the routed block hold is met at every corner in both
-       modes (signoff_4), with the SRAMs clocked 0.38 to 0.60 ns early at fast and hold buffers under
+       modes (signoff_7), with the SRAMs clocked 0.39 to 0.59 ns early at fast and hold buffers under
        1% of cell area (``make check-final``)
    * - C1
      - The plan's map address stepped 128 words per block although a block

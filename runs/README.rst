@@ -196,9 +196,17 @@ hold figure the worst over all corners.
      - 0
      - 0
      - 1,367,140
+   * - `signoff_7 <signoff_7.rst>`_
+     - one make signoff from a clean checkout, SIGNOFF PASS
+     - +0.156
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 1,366,915
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
-`lanes <lanes.rst>`_. The routed block of signoff_4 is in runs/routed.png (``make routed-image``). The picture below shows run place_1 after global
+`lanes <lanes.rst>`_. The routed block of signoff_7 is in runs/routed.png (``make routed-image``). The picture below shows run place_1 after global
 placement, with the SRAM keep-outs (red), the fences (green), the TopMetal1 and Metal5 straps and the
 standard cells (grey). It is written by ``make image``.
 
