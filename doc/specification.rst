@@ -56,8 +56,8 @@ Both corner turns follow the transposition buffer of the reference documents
 ("Orthogonal transform VLSI architecture", on the transposition memory): two
 register sets, one written in bitline order while the other is read by the
 lanes, swapped rather than copied. ``LANES`` is 4. Three lanes would meet the
-plan's accepted range (2.1 to 2.9 cells per cycle) but not the locked read
-goal of 2.85.
+plan's accepted range (2.1 to 2.9 cells per cycle) but not the specification's
+read rate of 2.85.
 
 Throughput
 ----------
@@ -194,7 +194,7 @@ is frozen with it. The routed run signoff_2 met setup and hold in both modes
 at every corner on that RTL, and none of its remaining misses comes from the
 RTL. From here on an RTL change needs a reason from a report, a review finding
 or a failing test, and the die area of 2766.72 x 1844.48 um (5,103,160 um2) is
-a goal of the sign-off configuration.
+a goal among the specification's locked limits.
 
 - The SRAMs stand in two towers of four, flush with the north edge, SRAMs 0
   to 3 in the north-west corner and 4 to 7 in the north-east corner. In each

@@ -42,7 +42,7 @@ Sign-off
     PASS  slack        42 of 42 items passed
     PASS  drc          3 of 3 items passed
     PASS  lvs          10 of 10 items passed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone, so nothing was compared)
     SIGNOFF PASS cmc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The clone stood in a folder without the locked limits beside it, so this run compared nothing with the

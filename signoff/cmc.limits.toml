@@ -114,3 +114,9 @@ min = 2.85
 [[goal]]
 figure = "bench_program_cells_per_cycle"
 min = 4.0
+
+# OUTLINE, FROZEN WITH THE RTL
+# Die of 2766.72 x 1844.48 um, 1.5 to 1, at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5103160

@@ -84,9 +84,3 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the scan flops stay controllable"
-
-# FROZEN OUTLINE
-# The die of 2766.72 x 1844.48 um proposed at RTL freeze.
-[[goal]]
-figure = "die_area_um2"
-max = 5103160
