@@ -45,12 +45,21 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# PARASITIC ESTIMATES
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
 # PLACEMENT
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_pre.tcl
+
+# REPAIR MARGINS
+# repair_design works to 85% of each slew and capacitance limit. The global route's estimate of a long
+# net lay up to 10% either side of sign-off's extraction, and the block must leave 5% of every limit.
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 
 # CLOCK TREE
 # CTS_ARGS replaces the stock flags, so the cluster size and buffer distance are given here. Leaves of
@@ -84,3 +93,13 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
+
+# TIMING ECO
+# The ECO repairs on sign-off's extraction. Its repair_design works to 80% of each limit, because the
+# buffers that it adds are sized on wire-load models and their routed loads show only in the next round.
+# The sizing step upsizes every driver within 10% of a limit, so that no pin lies within 5% of one at
+# sign-off.
+export CMC_ECO_REPAIR_MARGIN = 20
+export CMC_ECO_SIZING_MARGIN = 10
+export CMC_ECO_SETUP_MARGIN = 0.03
+export CMC_ECO_HOLD_MARGIN = 0.05

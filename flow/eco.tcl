@@ -141,19 +141,26 @@ global_connect
 # DRIVER SIZING
 # repair_design judges a net by its own wire estimate, which misses the routed detours around the SRAMs
 # (1,400 um of wire for 430 um between the pins), and sizes the buffers that it adds on wire-load models.
-# Each driver over its capacitance limit, or of a pin over the slew limit, on the extracted parasitics first
-# gets the next drive strength of its cell. The last round does only this, so that it adds no net that the
-# extraction has not seen.
-proc over_limit_drivers {} {
+# Each driver within CMC_ECO_SIZING_MARGIN percent of its capacitance limit, or of a pin as near the slew
+# limit, on the extracted parasitics first gets the next drive strength of its cell. The margin keeps
+# every pin 5% inside its limit at sign-off, whose extraction of a rerouted neighbour can move a load by a
+# few percent. The last round does only this, so that it adds no net that the extraction has not seen.
+proc near_limit_drivers {} {
+  set ratio [expr {1.0 - $::env(CMC_ECO_SIZING_MARGIN) / 100.0}]
   with_output_to_variable report {
-    report_check_types -max_slew -max_capacitance -violators -corner slow
+    report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 -corner slow
   }
   set drivers {}
   foreach line [split $report "\n"] {
-    if {![string match *VIOLATED* $line]} {
+    if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]]
+        || ![string is double -strict [lindex $line 2]]} {
       continue
     }
-    set pin [get_pins -quiet [lindex $line 0]]
+    lassign $line name limit value
+    if {$limit <= 0 || $value < $ratio * $limit} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
       continue
     }
@@ -188,7 +195,7 @@ proc next_drive {master} {
 
 for {set step 0} {$step < 3} {incr step} {
   set resized 0
-  foreach name [over_limit_drivers] {
+  foreach name [near_limit_drivers] {
     set inst [$block findInst $name]
     set master [next_drive [$inst getMaster]]
     if {$master ne "NULL"} {
@@ -204,7 +211,7 @@ for {set step 0} {$step < 3} {incr step} {
 report_check_types -max_slew -max_capacitance -violators -corner slow
 
 if {!$::env(CMC_ECO_SIZING_ONLY)} {
-  repair_design -slew_margin $::env(CMC_ECO_SLEW_MARGIN) -cap_margin $::env(CMC_ECO_SLEW_MARGIN) -verbose
+  repair_design -slew_margin $::env(CMC_ECO_REPAIR_MARGIN) -cap_margin $::env(CMC_ECO_REPAIR_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(CMC_ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(CMC_ECO_HOLD_MARGIN) -verbose
 }
