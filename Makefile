@@ -200,20 +200,8 @@ signoff-checks:
 	done; \
 	exit $$status
 
-# HAND-OFF VIEWS
-# The views come from the final stage of the ECO. Each corner's timing view is written in a session of its
-# own, since with both corners loaded the fast view gets the slow clock-to-output delays.
-HANDOFF = build/handoff
-.PHONY: handoff
-handoff:
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-		$(ECO_ORFS) do-generate_abstract CORNERS=$$corner && \
-		cp $(ECO_RESULTS)/cmc_$$corner.lib $(HANDOFF)/cmc_$$corner.lib || exit 1; \
-	done
-	cp $(ECO_RESULTS)/cmc.lef $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc $(HANDOFF)/
-	cp $(WORK_HOME)/final.gds $(HANDOFF)/cmc.gds
-	cp $(SIGNOFF_OUT)/parasitics/*.spef $(HANDOFF)/
+include scripts/handoff.mk
+include scripts/feed.mk
 
 # TIMING ECO
 # Two rounds repair the routed database on sign-off's extracted parasitics, route the changed nets again and
@@ -231,7 +219,7 @@ ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cmc/$(ECO_VARIANT)
 ECO_PARASITICS = build/signoff/cmc.parasitics.$(ECO_VARIANT)
 ECO_SPEF = $(CURDIR)/$(ECO_PARASITICS)/parasitics
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CMC_ECO_SIZING_ONLY=$(ECO_SIZING_ONLY_$(ECO_VARIANT)) \
-	CMC_ECO_SLEW_MARGIN=20 CMC_ECO_SETUP_MARGIN=0.03 CMC_ECO_HOLD_MARGIN=0.05 CMC_SLOW_SPEF=$(ECO_SPEF)/slow_1p08V_125C.spef \
+	CMC_SLOW_SPEF=$(ECO_SPEF)/slow_1p08V_125C.spef \
 	CMC_FAST_SPEF=$(ECO_SPEF)/fast_1p32V_m40C.spef
 .PHONY: eco eco-round eco-final eco-parasitics eco-install
 
