@@ -204,6 +204,14 @@ hold figure the worst over all corners.
      - 0
      - 0
      - 1,366,915
+   * - `cts_5 <cts_5.rst>`_
+     - global route, tree with 200 um buffer distance, not adopted
+     - -0.093
+     - -0.403
+     - +0.030
+     - 0
+     - n/a
+     - 1,344,189
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The routed block of signoff_7 is in runs/routed.png (``make routed-image``). The picture below shows run place_1 after global
