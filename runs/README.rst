@@ -212,10 +212,18 @@ hold figure the worst over all corners.
      - 0
      - n/a
      - 1,344,189
+   * - `margin_1 <margin_1.rst>`_
+     - global route, Metal5 parasitics from the extraction and repair margins of 15%, adopted
+     - -0.156
+     - -0.252
+     - +0.029
+     - 0
+     - n/a
+     - 1,363,680
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
-`lanes <lanes.rst>`_. The routed block of signoff_7 is in runs/routed.png (``make routed-image``). The picture below shows run place_1 after global
-placement, with the SRAM keep-outs (red), the fences (green), the TopMetal1 and Metal5 straps and the
+`lanes <lanes.rst>`_. The routed block of the latest sign-off run is in runs/routed.png (``make routed-image``). The picture
+below shows run place_1 after global placement, with the SRAM keep-outs (red), the fences (green), the TopMetal1 and Metal5 straps and the
 standard cells (grey). It is written by ``make image``.
 
 .. image:: place.png

@@ -15,11 +15,14 @@ FEED_SOURCES = $(FEED_DIR)/sources_$(FEED_NAME).toml
 FEED_SHAPES = $(FEED_DIR)/grid_shapes.csv
 FEED_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-$(FEED_SHAPES): $(FEED_BUILD)/final.odb
-	mkdir -p $(@D)
-	FINAL_ODB=$< GRID_SHAPES=$@ openroad -no_init -no_splash -threads 1 -exit scripts/grid_shapes.tcl
+# The shapes are read again on every run, since another build can hold an older database.
+.PHONY: feed-shapes
+feed-shapes:
+	mkdir -p $(FEED_DIR)
+	FINAL_ODB=$(FEED_BUILD)/final.odb GRID_SHAPES=$(FEED_SHAPES) openroad -no_init -no_splash -threads 1 -exit \
+		scripts/grid_shapes.tcl
 
-feed-analysis: $(FEED_SHAPES)
+feed-analysis: feed-shapes
 	python3 scripts/feed_sources.py --shapes $(FEED_SHAPES) --pitch $(FEED_PITCH) \
 		$(if $(FEED_OFFSET),--offset $(FEED_OFFSET)) --out $(FEED_SOURCES)
 	status=0; \
@@ -32,7 +35,7 @@ feed-analysis: $(FEED_SHAPES)
 
 # The generator must refuse a grid that leaves a strap unfed: at a 4,000 um pitch the first VSS strap lies
 # above the block.
-feed-sources-fails: $(FEED_SHAPES)
+feed-sources-fails: feed-shapes
 	! python3 scripts/feed_sources.py --shapes $(FEED_SHAPES) --pitch 4000 --out $(FEED_DIR)/sources_unfed.toml \
 		> $(FEED_DIR)/sources_unfed.log 2>&1
 	cat $(FEED_DIR)/sources_unfed.log

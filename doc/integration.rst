@@ -1,0 +1,276 @@
+Integration of Archivolt-CMC
+============================
+
+``cmc`` is one flat hard block of 2766.72 x 1844.48 um in IHP SG13G2, with one supply (``VDD``,
+``VSS``) and two clocks. It sits between the LDPC engine to the west and the channel page buffers to
+the east, and the buffer manager's 128-bit bus passes through it from north to south. What the ports
+do is given in the interface note (Interface of Archivolt-CMC), and the floorplan, clocking and timing
+budget in the specification (Archivolt-CMC specification).
+
+Unless a figure says otherwise, it comes from run signoff_7, one ``make signoff`` from a clean checkout
+of commit ``c990ad1`` that ended in SIGNOFF PASS. Positions are in um from the south-west corner of the
+die, and a pin position is the centre of its shape.
+
+Pins
+----
+
+Signal pins lie on the die edge, 1.0 um deep, at the pitch in um that the table gives. West and east
+pins are 0.2 um wide on Metal3, and the pass-through pins 0.2 um wide on Metal4. Within each group the
+ports stand in order of name from south to north (``rd_out_tdata[0]`` to ``[31]``, then ``tlast``,
+``tready``, ``tuser``, ``tvalid``), with four empty pitches between groups.
+
+==================  ========================================  =====  ======  =====  ==================
+Interface           Ports                                     Edge   Layer   Pitch  Extent (um)
+==================  ========================================  =====  ======  =====  ==================
+read data out       ``rd_out_*`` (36)                         west   Metal3  3.78   y 23.94 to 156.24
+clock, reset, test  ``clk``, ``rst_n``, ``scan_en``,          west   Metal3  3.78   y 175.14 to 307.44
+                    ``scan_in[15:0]``, ``scan_out[15:0]``,
+                    ``test_mode``
+program data in     ``prg_in_*`` (47)                         west   Metal3  3.78   y 326.34 to 500.22
+APB                 ``apb_*`` (81), ``pclk``, ``presetn``     west   Metal3  3.78   y 519.12 to 829.08
+bins in             ``bin_in_*`` (36)                         east   Metal3  12.6   y 23.94 to 464.94
+levels out          ``lvl_out_*`` (28)                        east   Metal3  12.6   y 527.94 to 868.14
+pass-through in     ``pt_in[127:0]``                          north  Metal4  0.48   x 814.08 to 875.04
+pass-through out    ``pt_out[127:0]``                         south  Metal4  0.48   x 814.08 to 875.04
+==================  ========================================  =====  ======  =====  ==================
+
+The west and east pins all lie below the SRAM towers, which fill the north-west and north-east
+corners down to y = 910.5. The one-bit ``tuser`` ports of the interface note (``lvl_out_tuser[0]``,
+``bin_in_tuser[0]``, ``rd_out_tuser[0]``) are scalar pins without an index in the netlist and the LEF.
+
+Pass-through bus
+~~~~~~~~~~~~~~~~
+
+``pt_in[i]`` and ``pt_out[i]`` share one Metal4 track at x = 814.08 + 0.48 i um, in the buffer
+manager's bit order with bit 0 at the west end, so the chip's bus runs straight through the block. The
+bus takes exactly two ``clk`` cycles on every bit, with no reset and no enable. The first register
+stage stands next to the north pins and the second next to the south pins, so the leg between them
+crosses the block in one cycle, inside a corridor of its own (x 794.40 to 895.20).
+
+Clocks
+------
+
+=========  ===============  ===============================  ============================
+Port       Pin (west edge)  Functional mode                  Scan shift
+=========  ===============  ===============================  ============================
+``clk``    y 175.14         8.51 ns (117.5 MHz)              40 ns
+``pclk``   y 825.30         20 ns, asynchronous to ``clk``   40 ns, in phase with ``clk``
+=========  ===============  ===============================  ============================
+
+Each clock port has one load, an ``sg13g2_buf_16`` of the block's own tree (signoff_7). The
+constraints use 0.25 ns of setup and 50 ps of hold uncertainty, with 5% derates on cells and nets.
+Every signal between the two clocks is synchronized inside the block, so the chip need not relate them
+in functional mode.
+
+The insertion delay below is the latest arrival of the rising edge at each register clock pin of
+``clk`` (11,143 registers, the SRAM clock pins left out) on the final database of run signoff_7. The
+last column is sign-off's mean arrival at the registers, the reference of the port budgets below.
+Every figure of the table is from signoff_7.
+
+====================  =========================  ============  =======================================
+Corner                ``clk`` register arrivals  ``clk`` skew  Sign-off mean arrival, ``clk``, ``pclk``
+====================  =========================  ============  =======================================
+slow, 1.08 V, 125 C   3.311 to 3.873 ns          0.561 ns      3.367 ns, 0.384 ns
+fast, 1.32 V, -40 C   1.468 to 1.747 ns          0.279 ns      1.494 ns, 0.159 ns
+====================  =========================  ============  =======================================
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the time that the logic outside the block may take. It counts from the mean arrival of its
+clock at the block's registers, and not from the clock pin, so the chip balances the clock of each
+partner register against that mean arrival. An input must be stable at the pin at most the budget after
+that edge and must not change before it (``-min 0``). An output is stable at the pin from the budget
+before the next edge and does not change before that edge. The registers on port paths lie within
+0.266 ns of the mean at slow and 0.156 ns at fast for ``clk``, and within 6 ps for ``pclk``
+(signoff_7).
+
+=======================================================  ============  ============
+Ports                                                    Clock         Outside (ns)
+=======================================================  ============  ============
+``prg_in_*``, ``rd_out_*`` (LDPC engine)                 ``clk``       3.4
+``lvl_out_*``, ``bin_in_*`` (page buffers)               ``clk``       4.25
+``pt_in[*]``, ``pt_out[*]`` (buffer manager)             ``clk``       3.8
+``apb_*``                                                ``pclk``      10
+``rst_n``, ``test_mode``, ``scan_en``, chains 0 to 14    ``clk``       3.4
+``presetn``, chain 15                                    ``pclk``      3.4
+every port in scan shift, ``scan_en`` on both clocks     either        10
+=======================================================  ============  ============
+
+Sign-off assumed that every input, the clocks included, is driven by ``sg13g2_buf_4`` and that every
+output drives 10 fF. The chip times any other driver or load with the Liberty views.
+
+Resets
+------
+
+``rst_n`` (``clk`` domain) and ``presetn`` (``pclk`` domain) are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer inside the block, so the chip need not
+synchronize them. Each must stay low for at least 100 ns with both clocks running, alone or
+together. ``rst_n`` resets the ``clk`` domain and cuts every stream packet in flight, and ``presetn``
+resets the APB slave alone. Neither resets the pass-through bus. The interface note (Interface of
+Archivolt-CMC, Clocks and resets) gives what each reset does alone.
+
+The chip must drive the resets of the four stream partners (the LDPC engine on ``prg_in`` and
+``rd_out``, the page buffers on ``lvl_out`` and ``bin_in``) from the same ``rst_n``, because a cut
+packet is not closed on either side.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are 0 in operation. With ``test_mode`` at 1 both reset synchronizers are
+bypassed, so the resets reach the flops directly. With ``scan_en`` at 1 the chains shift and every
+clock gate (``sg13g2_slgcp_1``) is open. Every flop of the block (11,193 in signoff_7) sits on one of
+16 chains, stitched after placement, so the chain order is the netlist's and not the RTL's. The RTL
+ties ``scan_out`` low, and only the netlist carries the chains.
+
+==================  ========  ==============
+Chains              Clock     Length (flops)
+==================  ========  ==============
+0, 7                ``clk``   742
+1 to 6, 8 to 14     ``clk``   743
+15                  ``pclk``  50
+==================  ========  ==============
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come from the stitcher's chain report
+of run signoff_7, and ``make scan-shift`` flushed every chain on that run's final netlist with
+``test_mode`` and ``scan_en`` at 1 and both clocks in phase at 40 ns (25 MHz). The shift mode is signed
+off at that period on both clocks, with 10 ns outside on every port. Capture is not a signed-off mode
+of the block, no pattern set comes with it, and the flush simulation had no delays (run record Scan
+shift through the stitched chains).
+
+Supplies
+--------
+
+The block's supply pins are its TopMetal1 straps, which run north to south over the whole core.
+
+=======  ======  ===========================  ==========  ================
+Net      Straps  x of strap centres (um)      Width (um)  y (um)
+=======  ======  ===========================  ==========  ================
+``VSS``  37      18.4 + 75.6 k, k = 0 to 36   2.2         3.15 to 1841.08
+``VDD``  36      56.2 + 75.6 k, k = 0 to 35   2.2         3.56 to 1841.08
+=======  ======  ===========================  ==========  ================
+
+Below them the grid has Metal1 rails (0.44 um) and horizontal Metal5 straps 1.2 um wide in pairs
+(``VSS`` at y = 54.21 + 102.06 k, ``VDD`` 3.78 um above). Over the SRAMs, Metal5 straps 2.2 um wide
+join the macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, which are all on the block's ``VDD`` and
+``VSS``.
+
+TopMetal2 belongs to the chip. The block draws nothing on it, and the chip joins the block's supply
+where its own TopMetal2 straps cross the TopMetal1 straps of the same net. Sign-off fed every TopMetal1
+strap along its whole length and found a static drop of 0.141% (1.69 mV) on ``VSS`` and 0.106% on
+``VDD`` (signoff_7), with the worst grid current at 0.315 of the technology LEF's limit (signoff_7,
+``make check-current``). The chip's TopMetal2 straps of each net must cross the block at a pitch of at
+most 1,837 um, the length of the TopMetal1 straps, so that each net crosses every strap of its own at
+least once wherever the grid lies. Fed that way, at worst by one row of each net at an end of the
+straps, the block drops at most 1.97% (run feed_1, on the database of signoff_7), and 1.03% of the
+specification's 3% is left for the chip's own grid. A finer grid leaves more: with both nets every 200
+um the block dropped 0.173%. Every crossing carries at most about 2.6 mA, within the 10 mA of one
+TopVia2 cut.
+
+The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline, so chip wires cross the block
+only on TopMetal2 and no chip cell lies inside the outline. The block's rows keep 4.8 um from the west
+and east edges, 3.78 um from the south edge and 3.62 um from the north edge. Inside, the SRAMs have
+keep-outs of 10 um on their pin edges and 4.8 um on the others, and the pass-through corridor holds
+only the bus. These need nothing from the chip.
+
+Antenna
+-------
+
+OpenROAD's abstract carries no antenna figures, so ``make handoff`` adds them to cmc.lef from the cells
+that each pin reaches inside the block. ``ANTENNAGATEAREA`` is the sum of the gate areas of every cell
+input on the pin's net, and ``ANTENNADIFFAREA`` the sum of the diffusion areas on it (output drivers,
+tie cells and the antenna diodes on 40 input nets), each from the cells' LEF. The chip's antenna check
+then counts a chip wire into a block pin against those gates, as for a production abstract. 493 of the
+522 signal pins carry figures. The other 29 (``apb_paddr[1:0]`` and ``apb_pwdata[31:5]``) reach no cell
+inside the block, so a chip wire into them ends on no gate. Partial metal areas
+(``ANTENNAPARTIALMETALAREA``) are not written, so the block's own wire up to the pin is not counted on
+the chip's side. The block's own nets pass sign-off's antenna check.
+
+Power
+-----
+
+Sign-off's power over the bench run ``workload`` (33,457 ns with ``clk`` at 8.51 ns and ``pclk`` at
+20 ns, typical corner, 1.20 V, 25 C) was 82.06 mW, about 68 mA from the supply (signoff_7). The table
+splits it in two ways.
+
+=========  ==============  ====================  ==============
+Kind       mW (signoff_7)  Group                 mW (signoff_7)
+=========  ==============  ====================  ==============
+internal   61.64           clock network         37.81
+switching  20.40           registers             33.38
+leakage    0.02            combinational logic   9.42
+\                          SRAMs                 1.45
+=========  ==============  ====================  ==============
+
+The activity comes from a bench run without cell delays, so glitch power is left out. The SRAM share
+rests on the kit's typical SRAM view.
+
+Views
+-----
+
+``make signoff`` builds the block and runs sign-off into build/signoff/cmc. ``make handoff`` then writes
+the views from that build into build/handoff: cmc.gds, cmc.lef, cmc_slow.lib, cmc_fast.lib, cmc.v,
+SPEF per corner, SDC per mode, report.json.
+
+=============================  ====================================================================
+View                           Content
+=============================  ====================================================================
+cmc.gds                        the layout, with the SRAM macros' own GDS
+cmc.lef                        the abstract, with the signal and supply pins and the obstructions
+cmc_slow.lib, cmc_fast.lib     timing models at the slow and fast corners, one corner a session
+cmc.v                          the routed netlist with the stitched scan chains
+SPEF per corner, SDC per mode  sign-off's extraction, and the constraints of ``func`` and ``shift``
+report.json                    sign-off's report of the run that the views come from
+=============================  ====================================================================
+
+The Liberty views are written from the functional constraints with no driving cell on the clock ports,
+because a driving cell on ``clk`` would add its delay to every arc, and with no load on the outputs,
+because the model adds the load to the load axis of each clock-to-output table and the chip adds its
+own. Each view is written in a session with one corner loaded, on sign-off's extraction of that corner.
+
+``make handoff`` checks the views with scripts/check_views.py and shows the check failing once on
+broken copies. The LEF must match the outline, the netlist's ports and directions, the edge and layer
+of each interface in the floorplan settings, the pass-through order, obstructions on Metal1 to Metal5,
+supply pins on TopMetal1 and nothing on TopMetal2. Setup and hold at 21 sample ports and their
+clock-to-output are compared with the block's own timing on the same extraction, SDC and corner, with
+the derates off. The tolerance is 5 ps. Setup and hold are single values at the same input driver, so
+they agree to the five decimals that the Liberty prints. Clock-to-output is a table over the total
+load, and besides its interpolation error, which the check bounds from each table (0.1 to 3.7 ps), the
+model lumps the pin's wire into one capacitance (1.7 ps at most, on the 89 fF wire of
+``lvl_out_tdata[23]``). The faults that the check is for are larger: the load counted twice (45 ps),
+the driving cell on ``clk``, or a view of the other corner.
+
+The views are optimistic in two ways that the chip must cover:
+
+- The models leave out the 5% derates of the block's constraints. Against the block with derates,
+  input setup and hold read 200 to 250 ps optimistic at slow and 87 to 107 ps at fast, and
+  clock-to-output 180 to 306 ps at slow (signoff_7). The chip's own derate covers the delay arcs but
+  not the setup and hold values, so the chip keeps that margin at the block's inputs or times the
+  boundary flat with the netlist and SPEF.
+- Each output has one clock-to-output, from its latest path, which the chip's hold check reads too.
+  ``bin_in_tready`` is combinational from several registers, and its earliest path is 1.69 ns earlier
+  than the model at slow and 0.59 ns at fast (``rd_out_tvalid``: 36 ps and 13 ps). Hold at the page
+  buffers' ``bin_in_tready`` capture needs that margin.
+
+``VDD`` and ``VSS`` appear in the Liberty as plain pins, as write_timing_model writes them, and the
+models cover the functional mode only, with ``test_mode`` and ``scan_en`` at 0. The shift mode has its
+SDC files.
+
+Left to the chip, or not checked
+--------------------------------
+
+- Metal fill and the density rules. The block has filler cells in its rows but no metal fill, and
+  sign-off did not check density (signoff_7).
+- The kit's extra DRC rules. Sign-off leaves them out of a release of over 10,000 cells, and the block
+  has 69,421 placed cells (signoff_7). One trial with them on, on the GDS of run signoff_6, was stopped
+  after 3 h 8 min with two of six tiles unfinished, so they stay unchecked.
+- The inside of the SRAMs, which DRC takes as black boxes from the kit, checking only their pins and
+  the spacing to their metal.
+- Spacing between block and chip shapes across the outline, which only the chip's DRC sees.
+- The figures that rest on the SRAM's views. The kit has a fast SRAM view only at -55 C, and it stands
+  in for the fast corner (-40 C), so hold at the SRAM pins at the fast corner rests on it. The kit's
+  SRAM Liberty gives the ``A_DOUT`` capacitance limit as 6.4e-14 in a library counted in pF, so the flow
+  and the block's Liberty views read run-time copies with 64 fF, and sign-off holds those pins to the
+  same 64 fF from the SDC (run record SRAM capacitance limit).
+- Capture timing in test mode, and test patterns.
+- The static drop in the chip's own grid, which adds to the block's share.
