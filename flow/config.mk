@@ -98,8 +98,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
 # The ECO repairs on sign-off's extraction. Its repair_design works to 80% of each limit, because the
 # buffers that it adds are sized on wire-load models and their routed loads show only in the next round.
 # The sizing step upsizes every driver within 10% of a limit, so that no pin lies within 5% of one at
-# sign-off.
+# sign-off. The last round takes 15%, since the nets that it routes again couple onto their neighbours
+# and no later extraction is repaired: in run signoff_8 place26119/X rose from 89.9% to 100.3% of its
+# limit on an unchanged route.
 export CMC_ECO_REPAIR_MARGIN = 20
-export CMC_ECO_SIZING_MARGIN = 10
+export CMC_ECO_SIZING_MARGIN = $(if $(filter eco2,$(FLOW_VARIANT)),15,10)
 export CMC_ECO_SETUP_MARGIN = 0.03
 export CMC_ECO_HOLD_MARGIN = 0.05
