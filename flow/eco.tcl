@@ -138,6 +138,28 @@ foreach net [$block getNets] {
 }
 global_connect
 
+# CLOCK BYPASS
+# Each tree buffer named in CMC_ECO_CLOCK_BYPASS is taken out, and its sinks join its input net. The tree
+# builder padded three clock gates of the input corner turn with one delay buffer too many, which made
+# their registers the latest of the tree.
+foreach name $::env(CMC_ECO_CLOCK_BYPASS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 934 "clock buffer $name to bypass is not in the database"
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  utl::info FLW 935 "$name bypassed: its sinks hang on [$input getName]"
+}
+
 # DRIVER SIZING
 # repair_design judges a net by its own wire estimate, which misses the routed detours around the SRAMs
 # (1,400 um of wire for 430 um between the pins), and sizes the buffers that it adds on wire-load models.
