@@ -220,6 +220,14 @@ hold figure the worst over all corners.
      - 0
      - n/a
      - 1,363,680
+   * - `signoff_8 <signoff_8.rst>`_
+     - one make signoff from a clean checkout with the repair margins, one capacitance miss, skew 1 ps over
+     - +0.280
+     - 0.000
+     - +0.027
+     - 0
+     - 0
+     - 1,369,262
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The routed block of the latest sign-off run is in runs/routed.png (``make routed-image``). The picture
