@@ -228,6 +228,14 @@ hold figure the worst over all corners.
      - 0
      - 0
      - 1,369,262
+   * - `signoff_9 <signoff_9.rst>`_
+     - the last ECO round redone on signoff_8's clone with its margin of 15% and the clock bypass, SIGNOFF PASS
+     - +0.282
+     - 0.000
+     - +0.027
+     - 0
+     - 0
+     - 1,369,221
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The routed block of the latest sign-off run is in runs/routed.png (``make routed-image``). The picture
