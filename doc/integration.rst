@@ -7,8 +7,9 @@ the east, and the buffer manager's 128-bit bus passes through it from north to s
 do is given in the interface note (Interface of Archivolt-CMC), and the floorplan, clocking and timing
 budget in the specification (Archivolt-CMC specification).
 
-Unless a figure says otherwise, it comes from run signoff_7, one ``make signoff`` from a clean checkout
-of commit ``c990ad1`` that ended in SIGNOFF PASS. Positions are in um from the south-west corner of the
+The block is release 1.0 (commit ``2f189f0``, tag ``v1.0``). Unless a figure says otherwise, it comes
+from run signoff_10, one ``make signoff`` from a clean checkout of that commit that ended in SIGNOFF
+PASS. Positions are in um from the south-west corner of the
 die, and a pin position is the centre of its shape.
 
 Pins
@@ -57,21 +58,21 @@ Port       Pin (west edge)  Functional mode                  Scan shift
 ``pclk``   y 825.30         20 ns, asynchronous to ``clk``   40 ns, in phase with ``clk``
 =========  ===============  ===============================  ============================
 
-Each clock port has one load, an ``sg13g2_buf_16`` of the block's own tree (signoff_7). The
+Each clock port has one load, an ``sg13g2_buf_16`` of the block's own tree (signoff_10). The
 constraints use 0.25 ns of setup and 50 ps of hold uncertainty, with 5% derates on cells and nets.
 Every signal between the two clocks is synchronized inside the block, so the chip need not relate them
 in functional mode.
 
 The insertion delay below is the latest arrival of the rising edge at each register clock pin of
-``clk`` (11,143 registers, the SRAM clock pins left out) on the final database of run signoff_7. The
+``clk`` (11,143 registers, the SRAM clock pins left out) on the final database of run signoff_10. The
 last column is sign-off's mean arrival at the registers, the reference of the port budgets below.
-Every figure of the table is from signoff_7.
+Every figure of the table is from signoff_10.
 
 ====================  =========================  ============  =======================================
 Corner                ``clk`` register arrivals  ``clk`` skew  Sign-off mean arrival, ``clk``, ``pclk``
 ====================  =========================  ============  =======================================
-slow, 1.08 V, 125 C   3.311 to 3.873 ns          0.561 ns      3.367 ns, 0.384 ns
-fast, 1.32 V, -40 C   1.468 to 1.747 ns          0.279 ns      1.494 ns, 0.159 ns
+slow, 1.08 V, 125 C   3.198 to 3.713 ns          0.514 ns      3.295 ns, 0.399 ns
+fast, 1.32 V, -40 C   1.413 to 1.641 ns          0.228 ns      1.465 ns, 0.164 ns
 ====================  =========================  ============  =======================================
 
 Port budgets
@@ -82,8 +83,8 @@ clock at the block's registers, and not from the clock pin, so the chip balances
 partner register against that mean arrival. An input must be stable at the pin at most the budget after
 that edge and must not change before it (``-min 0``). An output is stable at the pin from the budget
 before the next edge and does not change before that edge. The registers on port paths lie within
-0.266 ns of the mean at slow and 0.156 ns at fast for ``clk``, and within 6 ps for ``pclk``
-(signoff_7).
+0.233 ns of the mean at slow and 0.113 ns at fast for ``clk``, and within 9 ps for ``pclk``
+(signoff_10).
 
 =======================================================  ============  ============
 Ports                                                    Clock         Outside (ns)
@@ -119,7 +120,7 @@ Test
 
 ``test_mode`` and ``scan_en`` are 0 in operation. With ``test_mode`` at 1 both reset synchronizers are
 bypassed, so the resets reach the flops directly. With ``scan_en`` at 1 the chains shift and every
-clock gate (``sg13g2_slgcp_1``) is open. Every flop of the block (11,193 in signoff_7) sits on one of
+clock gate (``sg13g2_slgcp_1``) is open. Every flop of the block (11,193 in signoff_10) sits on one of
 16 chains, stitched after placement, so the chain order is the netlist's and not the RTL's. The RTL
 ties ``scan_out`` low, and only the netlist carries the chains.
 
@@ -132,7 +133,7 @@ Chains              Clock     Length (flops)
 ==================  ========  ==============
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come from the stitcher's chain report
-of run signoff_7, and ``make scan-shift`` flushed every chain on that run's final netlist with
+of run signoff_10, and ``make scan-shift`` flushed every chain on that run's final netlist with
 ``test_mode`` and ``scan_en`` at 1 and both clocks in phase at 40 ns (25 MHz). The shift mode is signed
 off at that period on both clocks, with 10 ns outside on every port. Capture is not a signed-off mode
 of the block, no pattern set comes with it, and the flush simulation had no delays (run record Scan
@@ -157,15 +158,16 @@ join the macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, which are all on the
 
 TopMetal2 belongs to the chip. The block draws nothing on it, and the chip joins the block's supply
 where its own TopMetal2 straps cross the TopMetal1 straps of the same net. Sign-off fed every TopMetal1
-strap along its whole length and found a static drop of 0.141% (1.69 mV) on ``VSS`` and 0.106% on
-``VDD`` (signoff_7), with the worst grid current at 0.315 of the technology LEF's limit (signoff_7,
+strap along its whole length and found a static drop of 0.135% (1.62 mV) on ``VSS`` and 0.110% on
+``VDD`` (signoff_10), with the worst grid current at 0.267 of the technology LEF's limit (signoff_10,
 ``make check-current``). The chip's TopMetal2 straps of each net must cross the block at a pitch of at
 most 1,837 um, the length of the TopMetal1 straps, so that each net crosses every strap of its own at
 least once wherever the grid lies. Fed that way, at worst by one row of each net at an end of the
-straps, the block drops at most 1.97% (run feed_1, on the database of signoff_7), and 1.03% of the
-specification's 3% is left for the chip's own grid. A finer grid leaves more: with both nets every 200
-um the block dropped 0.173%. Every crossing carries at most about 2.6 mA, within the 10 mA of one
-TopVia2 cut.
+straps, the block drops at most 1.97% (1.966% on ``VDD`` fed at the north end, with the grid currents
+at 0.461 of their limit, on the database of signoff_10), and 1.03% of the specification's 3% is left
+for the chip's own grid. A finer grid leaves more: with both nets every 200 um the block dropped 0.173%
+(run feed_1, on the database of signoff_7). Every crossing carries at most about 2.6 mA, within the
+10 mA of one TopVia2 cut.
 
 The abstract LEF obstructs Metal1 to TopMetal1 over the whole outline, so chip wires cross the block
 only on TopMetal2 and no chip cell lies inside the outline. The block's rows keep 4.8 um from the west
@@ -190,15 +192,15 @@ Power
 -----
 
 Sign-off's power over the bench run ``workload`` (33,457 ns with ``clk`` at 8.51 ns and ``pclk`` at
-20 ns, typical corner, 1.20 V, 25 C) was 82.06 mW, about 68 mA from the supply (signoff_7). The table
+20 ns, typical corner, 1.20 V, 25 C) was 81.83 mW, about 68 mA from the supply (signoff_10). The table
 splits it in two ways.
 
 =========  ==============  ====================  ==============
-Kind       mW (signoff_7)  Group                 mW (signoff_7)
+Kind       mW             Group                 mW
 =========  ==============  ====================  ==============
-internal   61.64           clock network         37.81
-switching  20.40           registers             33.38
-leakage    0.02            combinational logic   9.42
+internal   61.48           clock network         37.65
+switching  20.33           registers             33.43
+leakage    0.02            combinational logic   9.30
 \                          SRAMs                 1.45
 =========  ==============  ====================  ==============
 
@@ -235,22 +237,26 @@ supply pins on TopMetal1 and nothing on TopMetal2. Setup and hold at 21 sample p
 clock-to-output are compared with the block's own timing on the same extraction, SDC and corner, with
 the derates off. The tolerance is 5 ps. Setup and hold are single values at the same input driver, so
 they agree to the five decimals that the Liberty prints. Clock-to-output is a table over the total
-load, and besides its interpolation error, which the check bounds from each table (0.1 to 3.7 ps), the
-model lumps the pin's wire into one capacitance (1.7 ps at most, on the 89 fF wire of
-``lvl_out_tdata[23]``). The faults that the check is for are larger: the load counted twice (45 ps),
+load, and besides its interpolation error, which the check bounds from each table (up to 3.2 ps in
+signoff_10), the model lumps the pin's wire into one capacitance (1.6 ps at most in signoff_10, on the
+long wire of ``lvl_out_tdata[23]``). The faults that the check is for are larger: the load counted twice (45 ps),
 the driving cell on ``clk``, or a view of the other corner.
 
 The views are optimistic in two ways that the chip must cover:
 
-- The models leave out the 5% derates of the block's constraints. Against the block with derates,
-  input setup and hold read 200 to 250 ps optimistic at slow and 87 to 107 ps at fast, and
-  clock-to-output 180 to 306 ps at slow (signoff_7). The chip's own derate covers the delay arcs but
-  not the setup and hold values, so the chip keeps that margin at the block's inputs or times the
-  boundary flat with the netlist and SPEF.
+- The models leave out the 5% derates of the block's constraints. Against the block with derates, at
+  the ``clk`` ports, input setup and hold read 172 to 282 ps optimistic at slow and 77 to 118 ps at
+  fast, and clock-to-output 176 to 263 ps at slow and 80 to 112 ps at fast. At the APB ports the
+  figures are 32 to 108 ps and 41 to 52 ps at slow, and 13 to 43 ps and 17 to 21 ps at fast. The chip's
+  own derate covers the delay arcs but not the setup and hold values, so the chip keeps that margin at
+  the block's inputs or times the boundary flat with the netlist and SPEF.
 - Each output has one clock-to-output, from its latest path, which the chip's hold check reads too.
-  ``bin_in_tready`` is combinational from several registers, and its earliest path is 1.69 ns earlier
-  than the model at slow and 0.59 ns at fast (``rd_out_tvalid``: 36 ps and 13 ps). Hold at the page
+  ``bin_in_tready`` is combinational from several registers, and its earliest path is 1.04 ns earlier
+  than the model at slow and 0.42 ns at fast (``rd_out_tvalid``: 56 ps and 25 ps). Hold at the page
   buffers' ``bin_in_tready`` capture needs that margin.
+
+Every figure of this list comes from the view check of ``make handoff`` on signoff_10
+(build/handoff/check_views.log), at 21 sample ports.
 
 ``VDD`` and ``VSS`` appear in the Liberty as plain pins, as write_timing_model writes them, and the
 models cover the functional mode only, with ``test_mode`` and ``scan_en`` at 0. The shift mode has its
@@ -260,9 +266,9 @@ Left to the chip, or not checked
 --------------------------------
 
 - Metal fill and the density rules. The block has filler cells in its rows but no metal fill, and
-  sign-off did not check density (signoff_7).
+  sign-off did not check density (signoff_10).
 - The kit's extra DRC rules. Sign-off leaves them out of a release of over 10,000 cells, and the block
-  has 69,421 placed cells (signoff_7). One trial with them on, on the GDS of run signoff_6, was stopped
+  has 69,542 placed cells (signoff_10). One trial with them on, on the GDS of run signoff_6, was stopped
   after 3 h 8 min with two of six tiles unfinished, so they stay unchecked.
 - The inside of the SRAMs, which DRC takes as black boxes from the kit, checking only their pins and
   the spacing to their metal.

@@ -236,9 +236,17 @@ hold figure the worst over all corners.
      - 0
      - 0
      - 1,369,221
+   * - `signoff_10 <signoff_10.rst>`_
+     - release 1.0: one make signoff from a clean checkout of ``2f189f0``, release run, hand-off views
+     - +0.282
+     - 0.000
+     - +0.027
+     - 0
+     - 0
+     - 1,369,221
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
-`lanes <lanes.rst>`_. The routed block of the latest sign-off run is in runs/routed.png (``make routed-image``). The picture
+`lanes <lanes.rst>`_. The routed block of release 1.0 (signoff_10) is in runs/routed.png (``make routed-image``). The picture
 below shows run place_1 after global placement, with the SRAM keep-outs (red), the fences (green), the TopMetal1 and Metal5 straps and the
 standard cells (grey). It is written by ``make image``.
 
