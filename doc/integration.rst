@@ -211,56 +211,121 @@ Views
 -----
 
 ``make signoff`` builds the block and runs sign-off into build/signoff/cmc. ``make handoff`` then writes
-the views from that build into build/handoff: cmc.gds, cmc.lef, cmc_slow.lib, cmc_fast.lib, cmc.v,
-SPEF per corner, SDC per mode, report.json.
+the views from that build into build/handoff.
 
-=============================  ====================================================================
-View                           Content
-=============================  ====================================================================
-cmc.gds                        the layout, with the SRAM macros' own GDS
-cmc.lef                        the abstract, with the signal and supply pins and the obstructions
-cmc_slow.lib, cmc_fast.lib     timing models at the slow and fast corners, one corner a session
-cmc.v                          the routed netlist with the stitched scan chains
-SPEF per corner, SDC per mode  sign-off's extraction, and the constraints of ``func`` and ``shift``
-report.json                    sign-off's report of the run that the views come from
-=============================  ====================================================================
+==================================  =================================================================
+View                                Content
+==================================  =================================================================
+cmc.gds                             the layout, with the SRAM macros' own GDS
+cmc.lef                             the abstract, with the signal and supply pins and the obstructions
+cmc_slow_max.lib, cmc_fast_max.lib  timing views for late analysis at the slow and fast corners
+cmc_slow_min.lib, cmc_fast_min.lib  timing views for early analysis at the slow and fast corners
+cmc.v                               the routed netlist with the stitched scan chains
+SPEF per corner, SDC per mode       sign-off's extraction, and the constraints of ``func`` and ``shift``
+report.json                         sign-off's report of the run that the views come from
+==================================  =================================================================
 
-The Liberty views are written from the functional constraints with no driving cell on the clock ports,
-because a driving cell on ``clk`` would add its delay to every arc, and with no load on the outputs,
-because the model adds the load to the load axis of each clock-to-output table and the chip adds its
-own. Each view is written in a session with one corner loaded, on sign-off's extraction of that corner.
+Timing views
+~~~~~~~~~~~~
+
+Each corner has a max view for late analysis and a min view for early analysis, and the chip must read
+both. In OpenSTA::
+
+    define_corners slow fast
+    read_liberty -corner slow -max cmc_slow_max.lib
+    read_liberty -corner slow -min cmc_slow_min.lib
+    read_liberty -corner fast -max cmc_fast_max.lib
+    read_liberty -corner fast -min cmc_fast_min.lib
+
+OpenSTA then takes setup from the max view, hold from the min view, and each clock-to-output from the
+view of its own analysis. Setup, hold and clock-to-output carry sign-off's 5% derates on cells and nets.
+
+================  =============================  ===============================
+Arc               max view                       min view
+================  =============================  ===============================
+setup, hold       the block's, derated           the same
+clock-to-output   latest path, late derate       earliest path, early derate
+================  =============================  ===============================
+
+Since the derates are inside the views, the chip must set its own cell derate to 1.0 on the block
+instance (``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` with the instance), or the
+clock-to-output is derated twice. The views are meant for propagated clocks. For an ideal clock OpenSTA
+takes the block's insertion delay (the clock tree path arcs, which stay nominal) out of every arc.
+
+The views are written from functional constraints with no driving cell on the clock ports, because a
+driving cell on ``clk`` would add its delay to every arc, and with no load on the outputs, because the
+model adds the load to the load axis of each clock-to-output table and the chip adds its own. Every
+session has one corner loaded, on sign-off's extraction of that corner.
+
+We write the views from OpenSTA's model and the block's own timing, and not from write_timing_model
+alone, for two reasons:
+
+- write_timing_model leaves out set_timing_derate. In OpenROAD 26Q2 a model written with derates of 0.5
+  and 1.5 set in the session was identical to one written without them.
+- It writes one clock-to-output for each output, from the latest path, and the chip's hold check would
+  read it too. ``bin_in_tready`` is combinational from several registers, and its earliest path is
+  about 0.42 ns earlier at fast and 1.04 ns at slow, against 50 ps of hold uncertainty.
+
+``make handoff`` therefore writes the nominal model of each corner with write_timing_model, times every
+port of the block with and without derates (scripts/handoff_timing.tcl), and writes the two views from
+both (scripts/handoff_views.py):
+
+- The views keep the model's pins, arcs and transition tables.
+- Setup and hold take the block's derated figures.
+- Each clock-to-output table is moved so that it gives the block's derated figure at the
+  specification's load (10 fF plus the pin's own capacitance), and its change with load is scaled by the
+  derate. Away from 10 fF a table follows the latest path's output stage, which is also the last stage of
+  the earliest path, because one buffer drives each output.
+- Every value is rounded to the pessimistic side of the five decimals that the model prints.
+
+View check
+~~~~~~~~~~
 
 ``make handoff`` checks the views with scripts/check_views.py and shows the check failing once on
 broken copies. The LEF must match the outline, the netlist's ports and directions, the edge and layer
 of each interface in the floorplan settings, the pass-through order, obstructions on Metal1 to Metal5,
-supply pins on TopMetal1 and nothing on TopMetal2. Setup and hold at 21 sample ports and their
-clock-to-output are compared with the block's own timing on the same extraction, SDC and corner, with
-the derates off. The tolerance is 5 ps. Setup and hold are single values at the same input driver, so
-they agree to the five decimals that the Liberty prints. Clock-to-output is a table over the total
-load, and besides its interpolation error, which the check bounds from each table (up to 3.2 ps in
-signoff_10), the model lumps the pin's wire into one capacitance (1.6 ps at most in signoff_10, on the
-long wire of ``lvl_out_tdata[23]``). The faults that the check is for are larger: the load counted twice (45 ps),
-the driving cell on ``clk``, or a view of the other corner.
+supply pins on TopMetal1 and nothing on TopMetal2.
 
-The views are optimistic in two ways that the chip must cover:
+Every port of the netlist is timed at both corners against the clock that its delays have in the
+``func`` SDC, with an input delay of zero at the clock port and 10 fF on every output. The clock ports
+carry only their insertion delay. A port without a path must have no arc: the 29 unread APB inputs,
+``test_mode`` and ``scan_en`` (held at 0), ``apb_prdata[31:16]`` (constant) and the falling edge of both
+resets. Every other port must have its arcs, each related to its own clock, and
 
-- The models leave out the 5% derates of the block's constraints. Against the block with derates, at
-  the ``clk`` ports, input setup and hold read 172 to 282 ps optimistic at slow and 77 to 118 ps at
-  fast, and clock-to-output 176 to 263 ps at slow and 80 to 112 ps at fast. At the APB ports the
-  figures are 32 to 108 ps and 41 to 52 ps at slow, and 13 to 43 ps and 17 to 21 ps at fast. The chip's
-  own derate covers the delay arcs but not the setup and hold values, so the chip keeps that margin at
-  the block's inputs or times the boundary flat with the netlist and SPEF.
-- Each output has one clock-to-output, from its latest path, which the chip's hold check reads too.
-  ``bin_in_tready`` is combinational from several registers, and its earliest path is 1.04 ns earlier
-  than the model at slow and 0.42 ns at fast (``rd_out_tvalid``: 56 ps and 25 ps). Hold at the page
-  buffers' ``bin_in_tready`` capture needs that margin.
+- the nominal model must agree with the block timed without derates, which holds the block timing to
+  OpenSTA's own model writer,
+- both views must give the block's derated setup and hold,
+- the max view must give the latest derated clock-to-output, and the min view the earliest.
 
-Every figure of this list comes from the view check of ``make handoff`` on signoff_10
-(build/handoff/check_views.log), at 21 sample ports.
+The tolerance is 5 ps either way. A view is optimistic where it lets the chip pass what the block
+fails, so where its setup, hold or latest clock-to-output is below the block's or its earliest
+clock-to-output is above it. The nominal model's clock-to-output is a table over the total load, and
+besides its interpolation error, which the check bounds from each table, the model lumps the pin's wire
+into one capacitance (3.9 ps at most, at ``scan_out[11]``). The views are exact at 10 fF by
+construction, so the check on them finds only the rounding.
 
-``VDD`` and ``VSS`` appear in the Liberty as plain pins, as write_timing_model writes them, and the
-models cover the functional mode only, with ``test_mode`` and ``scan_en`` at 0. The shift mode has its
-SDC files.
+======  ========================  ======  ===============  ================
+Corner  Item                      Values  Optimistic (ps)  Pessimistic (ps)
+======  ========================  ======  ===============  ================
+slow    setup, both views         984     0.00             0.00
+slow    hold, both views          984     0.00             0.00
+slow    latest clock-to-output    452     0.00             0.01
+slow    earliest clock-to-output  452     0.00             0.01
+fast    setup, both views         984     0.00             0.00
+fast    hold, both views          984     0.00             0.00
+fast    latest clock-to-output    452     0.00             0.01
+fast    earliest clock-to-output  452     0.00             0.01
+======  ========================  ======  ===============  ================
+
+The check passed 53 items and compared 8,616 values, the nominal model's 2,872 among them (``make
+handoff`` on the database of signoff_10, build/handoff/check_views.log). Against the nominal model, the
+derates move the figures by 23 to 282 ps at slow and by 10 to 118 ps at fast (most for setup at
+``prg_in_tvalid``, least at ``presetn`` and ``apb_prdata[11]``).
+
+The scan ports are timed as the other ports, in the functional mode: ``scan_in`` at the scan inputs of
+the first flops and ``scan_out`` from the last flop of each chain. ``VDD`` and ``VSS`` appear in the
+Liberty as plain pins, as write_timing_model writes them, and the views cover the functional mode only,
+with ``test_mode`` and ``scan_en`` at 0. The shift mode has its SDC files.
 
 Left to the chip, or not checked
 --------------------------------
@@ -279,4 +344,11 @@ Left to the chip, or not checked
   and the block's Liberty views read run-time copies with 64 fF, and sign-off holds those pins to the
   same 64 fF from the SDC (run record SRAM capacitance limit).
 - Capture timing in test mode, and test patterns.
+- Clock-to-output away from 10 fF. The view check compares the views at that load only, and elsewhere
+  the tables follow write_timing_model's change with load, scaled by the derate. Where a long wire lies
+  behind a pin, the model lumps it into the pin's capacitance and is then optimistic at large loads. A
+  trial with 50 fF on every output at fast found the max view more than 5 ps optimistic at 50 of 452
+  values, at most 15 ps (``scan_out[10]``, and 10 ps at ``lvl_out_tdata[12]``), as much as the nominal
+  model is against the block without derates. A chip that loads an output well beyond 10 fF times that
+  port flat, with the netlist and SPEF. Output transitions are the latest path's.
 - The static drop in the chip's own grid, which adds to the block's share.

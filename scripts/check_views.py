@@ -6,10 +6,12 @@ import sys
 import tomllib
 
 failures = 0
+items = 0
 
 
 def result(passed, message, details=()):
-    global failures
+    global failures, items
+    items += 1
     if passed:
         print(f"PASS {message}")
     else:
@@ -401,100 +403,217 @@ def table_value(timing, table_kind, load):
 
 
 CORNERS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0)}
-KINDS = {"setup": ("setup_rising", "constraint"), "hold": ("hold_rising", "constraint"),
-         "clock_to_output_max": ("rising_edge", "cell"), "clock_to_output_min": ("rising_edge", "cell")}
+KINDS = {"setup": ("input", "setup_rising", "setup"), "hold": ("input", "hold_rising", "hold"),
+         "clock_to_output_latest": ("output", "rising_edge", "latest clock-to-output"),
+         "clock_to_output_earliest": ("output", "rising_edge", "earliest clock-to-output")}
+CLOCK_TREE = ("min_clock_tree_path", "max_clock_tree_path")
+
+# The chip's OpenSTA reads setup and hold from the view of their own analysis, late for setup and early for
+# hold, so both views must carry both. Clock-to-output is the latest path in the max view and the earliest
+# in the min view. The nominal model is write_timing_model's, without derates.
+VIEW_KINDS = {"nominal": ("setup", "hold", "clock_to_output_latest"),
+              "max": ("setup", "hold", "clock_to_output_latest"),
+              "min": ("setup", "hold", "clock_to_output_earliest")}
 
 
-def check_liberty(corner, liberty_path, timing_path, ports, options):
-    library = parse_liberty(liberty_path)
-    cells = [child for child in library.children if child.kind == "cell"]
-    if len(cells) != 1 or cells[0].arguments != ["cmc"]:
-        raise ValueError(f"{liberty_path}: expected one cell cmc")
-    voltage = float(library.attributes["nom_voltage"][0])
-    temperature = float(library.attributes["nom_temperature"][0])
-    expected = CORNERS[corner]
-    result(library.arguments == [f"cmc_{corner}"] and abs(voltage - expected[0]) < 1e-6,
-           f"{corner} Liberty: library {library.arguments[0]} at {voltage} V, {temperature} C "
-           f"(corner {expected[0]} V, {expected[1]} C)")
+# BLOCK TIMING
 
-    pins = pins_of(cells[0])
-    differences = [f"{name}: Liberty {pin.attributes.get('direction')}, netlist {ports[name]}"
-                   for name, pin in pins.items() if name in ports and
-                   pin.attributes.get("direction", [""])[0].upper() != ports[name]]
-    differences += [f"{name}: no Liberty pin" for name in sorted(set(ports) - set(pins))]
-    extra = sorted(set(pins) - set(ports))
-    result(not differences, f"{corner} Liberty pins against the netlist ({len(pins)} pins, "
-           f"{', '.join(extra) or 'none'} beyond the ports)", differences)
-
-    # CLOCK INSERTION
-    for clock in ("clk", "pclk"):
-        paths = []
-        for kind in ("min_clock_tree_path", "max_clock_tree_path"):
-            timing = arc(pins[clock], None, kind) if clock in pins else None
-            paths.append("none" if timing is None else
-                         "/".join(f"{table_value(timing, table, 0.0)[0]:.3f}" for table in ("cell_rise", "cell_fall")))
-        print(f"INFO {corner} {clock} insertion delay, rise/fall: min {paths[0]} ns, max {paths[1]} ns")
-
-    # SAMPLE PORTS
+def read_block_timing(path, ports):
     rows = {}
-    for line in open(timing_path):
+    for number, line in enumerate(open(path), 1):
         if line.startswith("#") or not line.strip():
             continue
         words = line.split()
-        if len(words) != 6:
-            raise ValueError(f"{timing_path}: unparsed line {line.strip()!r}")
-        port, clock, kind, edge, nominal, derated = words
-        rows.setdefault(port, []).append((clock, kind, edge, nominal, derated))
-    for sample in options.samples.split():
-        clock, port = sample.split(":", 1)
-        if port not in rows:
-            result(False, f"{corner} {port}: no block timing")
+        if len(words) != 7:
+            raise ValueError(f"{path} line {number}: unparsed {line.strip()!r}")
+        port, direction, clock, kind, edge, nominal, derated = words
+        entry = rows.setdefault(port, {"direction": direction, "clock": clock, "source": False, "values": {}})
+        if (direction, clock) != (entry["direction"], entry["clock"]):
+            raise ValueError(f"{path} line {number}: {port} changes direction or clock")
+        if kind == "source":
+            entry["source"] = True
             continue
-        if port not in pins:
-            result(False, f"{corner} {port}: no Liberty pin")
+        if kind not in KINDS or KINDS[kind][0] != direction or edge not in ("rise", "fall"):
+            raise ValueError(f"{path} line {number}: unparsed {line.strip()!r}")
+        try:
+            entry["values"][(kind, edge)] = tuple(None if value == "none" else float(value)
+                                                  for value in (nominal, derated))
+        except ValueError:
+            raise ValueError(f"{path} line {number}: unparsed {line.strip()!r}")
+
+    problems = [f"{port}: netlist port without block timing" for port in sorted(set(ports) - set(rows))]
+    problems += [f"{port}: block timing of no netlist port" for port in sorted(set(rows) - set(ports))]
+    for port, entry in sorted(rows.items()):
+        if port in ports and entry["direction"].upper() != ports[port]:
+            problems.append(f"{port}: timed as {entry['direction']}, netlist {ports[port]}")
+        expected = set() if entry["source"] else {(kind, edge) for kind, (direction, _, _) in KINDS.items()
+                                                  if direction == entry["direction"] for edge in ("rise", "fall")}
+        if set(entry["values"]) != expected:
+            problems.append(f"{port}: {len(entry['values'])} timing rows, expected {len(expected)}")
+        if any((nominal is None) != (derated is None) for nominal, derated in entry["values"].values()):
+            problems.append(f"{port}: a path with derates and none without, or the reverse")
+    return rows, problems
+
+
+# LIBERTY VIEWS
+
+def view_value(pin, clock, kind, edge, load):
+    timing_type = KINDS[kind][1]
+    timing = arc(pin, clock, timing_type)
+    if timing is None:
+        return None, 0.0
+    if timing_type == "rising_edge":
+        table_kind = f"cell_{edge}"
+        load = float(pin.attributes["capacitance"][0]) + load
+    else:
+        table_kind = f"{edge}_constraint"
+        load = 0.0
+    if not any(child.kind == table_kind for child in timing.children):
+        return None, 0.0
+    return table_value(timing, table_kind, load)
+
+
+def unexpected_arcs(pins, rows):
+    problems = []
+    for name, pin in sorted(pins.items()):
+        entry = rows.get(name)
+        for timing in (child for child in pin.children if child.kind == "timing"):
+            timing_type = timing.attributes.get("timing_type", ["combinational"])[0]
+            related = timing.attributes.get("related_pin", [None])[0]
+            if entry is None:
+                problems.append(f"{name}: {timing_type} arc on a pin without block timing")
+            elif entry["source"]:
+                if timing_type not in CLOCK_TREE:
+                    problems.append(f"{name}: {timing_type} arc on a clock pin")
+            elif related != entry["clock"] or timing_type not in \
+                    {KINDS[kind][1] for kind in KINDS if KINDS[kind][0] == entry["direction"]}:
+                problems.append(f"{name}: {timing_type} arc to {related}, the SDC times it on {entry['clock']}")
+    return problems
+
+
+def compare(corner, view, kind, pins, rows, options):
+    derated = view != "nominal"
+    direction = KINDS[kind][0]
+    label = f"{corner} {view} {'model' if view == 'nominal' else 'view'} {KINDS[kind][2]}"
+    compared = 0
+    problems = []
+    optimism = pessimism = (-float("inf"), "")
+    for port, entry in sorted(rows.items()):
+        if entry["source"] or entry["direction"] != direction:
             continue
-        if len(rows[port]) != 4:
-            result(False, f"{corner} {port}: {len(rows[port])} timing rows, expected 4")
-        for row_clock, kind, edge, nominal, derated in rows[port]:
-            label = f"{corner} {kind.replace('_', ' ').replace(' max', '')} {port} {edge}"
+        for edge in ("rise", "fall"):
+            block = entry["values"][(kind, edge)][1 if derated else 0]
             try:
-                if row_clock != clock:
-                    raise ValueError(f"timed against {row_clock}, expected {clock}")
-                timing_type, table = KINDS[kind]
-                timing = arc(pins[port], clock, timing_type)
-                if timing is None:
-                    raise ValueError(f"no {timing_type} arc to {clock}")
-                load = 0.0
-                if table == "cell":
-                    load = float(pins[port].attributes["capacitance"][0]) + options.load
-                table_kind = f"cell_{edge}" if table == "cell" else f"{edge}_constraint"
-                model, bound = table_value(timing, table_kind, load)
-                block = float(nominal)
-                derated = float(derated)
-                if kind == "clock_to_output_min":
-                    # The model has one clock-to-output, from the latest path, which a hold check at the chip
-                    # reads too.
-                    print(f"INFO {label}: earliest {block:.4f} ns, the model {(model - block) * 1000:+.1f} ps "
-                          f"later, {(model - derated) * 1000:+.1f} ps with the SDC's derates")
-                    continue
-                tolerance = options.tolerance + bound
-                difference = model - block
-                result(abs(difference) <= tolerance,
-                       f"{label}: model {model:.4f}, block {block:.4f} ns, difference {difference * 1000:+.1f} ps "
-                       f"(tolerance {tolerance * 1000:.1f} ps)")
-                print(f"  with the SDC's derates the block gives {derated:.4f} ns, "
-                      f"{(derated - model) * 1000:.0f} ps beyond the model")
+                model, bound = view_value(pins[port], entry["clock"], kind, edge, options.load)
             except (ValueError, KeyError, IndexError) as error:
-                result(False, f"{label}: {error}")
+                problems.append(f"{port} {edge}: {error}")
+                continue
+            if block is None and model is None:
+                continue
+            if block is None or model is None:
+                problems.append(f"{port} {edge}: " + ("block path without an arc" if model is None
+                                                      else f"arc of {model:.5f} ns without a block path"))
+                continue
+            compared += 1
+
+            # Optimism is a view that lets the chip pass what the block fails: setup, hold or a latest
+            # clock-to-output below the block's, or an earliest clock-to-output above it.
+            sign = 1.0 if kind == "clock_to_output_earliest" else -1.0
+            excess = sign * (model - block)
+            place = f"{port} {edge}"
+            optimism = max(optimism, (excess, place))
+            pessimism = max(pessimism, (-excess, place))
+            tolerance = options.tolerance + (bound if not derated else 0.0)
+            if abs(excess) > tolerance:
+                word = "optimistic" if excess > 0 else "pessimistic"
+                problems.append(f"{port} {edge}: view {model:.5f} ns, block {block:.5f} ns, "
+                                f"{abs(excess) * 1000:.1f} ps {word} (tolerance {tolerance * 1000:.1f} ps)")
+    reference = "the block with derates" if derated else "the block without derates"
+    if compared:
+        figures = ", ".join(f"{word} by at most {max(0.0, worst) * 1000:.2f} ps"
+                            + (f" ({place})" if worst >= 0.5e-5 else "")
+                            for word, (worst, place) in (("optimistic", optimism), ("pessimistic", pessimism)))
+    else:
+        figures = "nothing compared"
+        problems.append("no value compared")
+    result(not problems, f"{label}: {compared} values against {reference}, {figures}", problems)
+    return compared
+
+
+def check_corner(corner, views, timing_path, ports, options):
+    rows, problems = read_block_timing(timing_path, ports)
+    result(not problems, f"{corner} block timing: {len(rows)} ports, "
+           f"{sum(entry['source'] for entry in rows.values())} clock sources, every other port with its "
+           f"setup and hold or clock-to-output", problems)
+
+    compared = 0
+    for view in ("nominal", "max", "min"):
+        if view not in views:
+            result(False, f"{corner} {view} view: not given")
+            continue
+        library = parse_liberty(views[view])
+        cells = [child for child in library.children if child.kind == "cell"]
+        if len(cells) != 1 or cells[0].arguments != ["cmc"]:
+            raise ValueError(f"{views[view]}: expected one cell cmc")
+        voltage = float(library.attributes["nom_voltage"][0])
+        temperature = float(library.attributes["nom_temperature"][0])
+        expected = CORNERS[corner]
+        name = f"cmc_{corner}" if view == "nominal" else f"cmc_{corner}_{view}"
+        result(library.arguments == [name] and abs(voltage - expected[0]) < 1e-6,
+               f"{corner} {view} Liberty: library {library.arguments[0]} at {voltage} V, {temperature} C "
+               f"(expected {name} at {expected[0]} V, {expected[1]} C)")
+
+        pins = pins_of(cells[0])
+        differences = [f"{pin}: Liberty {pins[pin].attributes.get('direction')}, netlist {ports[pin]}"
+                       for pin in sorted(set(pins) & set(ports))
+                       if pins[pin].attributes.get("direction", [""])[0].upper() != ports[pin]]
+        differences += [f"{pin}: no Liberty pin" for pin in sorted(set(ports) - set(pins))]
+        differences += [f"{pin}: clock {pins[pin].attributes.get('clock')}" for pin in sorted(set(pins) & set(rows))
+                        if (pins[pin].attributes.get("clock") == ["true"]) != rows[pin]["source"]]
+        extra = sorted(set(pins) - set(ports))
+        result(not differences, f"{corner} {view} Liberty pins against the netlist ({len(pins)} pins, "
+               f"{', '.join(extra) or 'none'} beyond the ports)", differences)
+
+        timed = {port: entry for port, entry in rows.items() if port in pins}
+        unexpected = unexpected_arcs(pins, rows)
+        result(not unexpected, f"{corner} {view} Liberty arcs: each related to the port's own SDC clock",
+               unexpected)
+
+        if view == "nominal":
+            for clock in (port for port, entry in rows.items() if entry["source"]):
+                paths = []
+                for kind in CLOCK_TREE:
+                    timing = arc(pins[clock], None, kind) if clock in pins else None
+                    paths.append("none" if timing is None else "/".join(
+                        f"{table_value(timing, table, 0.0)[0]:.3f}" for table in ("cell_rise", "cell_fall")))
+                print(f"INFO {corner} {clock} insertion delay, rise/fall: min {paths[0]} ns, max {paths[1]} ns")
+
+        for kind in VIEW_KINDS[view]:
+            compared += compare(corner, view, kind, pins, timed, options)
+
+        # The nominal model has one clock-to-output, from the latest path, which is the fault that the min
+        # view removes.
+        if view == "nominal":
+            later = (-float("inf"), "")
+            for port, entry in timed.items():
+                for edge in ("rise", "fall"):
+                    earliest = entry["values"].get(("clock_to_output_earliest", edge), (None, None))[0]
+                    if earliest is not None:
+                        model, bound = view_value(pins[port], entry["clock"], "clock_to_output_latest", edge,
+                                                  options.load)
+                        if model is not None:
+                            later = max(later, (model - earliest, f"{port} {edge}"))
+            print(f"INFO {corner} nominal model: clock-to-output up to {later[0] * 1000:.1f} ps later than the "
+                  f"earliest path ({later[1]})")
+    return compared
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH")
+    parser.add_argument("--liberty", action="append", default=[], help="CORNER:VIEW=PATH, VIEW nominal, min or max")
     parser.add_argument("--timing", action="append", default=[], help="CORNER=PATH")
-    parser.add_argument("--samples", required=True, help="CLOCK:PORT ...")
     parser.add_argument("--load", type=float, required=True, help="output load in pF")
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
     parser.add_argument("--config", required=True)
@@ -515,17 +634,24 @@ def main():
     except (OSError, ValueError, KeyError, IndexError, tomllib.TOMLDecodeError) as error:
         result(False, f"LEF check stopped: {error}")
 
-    liberty = dict(item.split("=", 1) for item in options.liberty)
+    views = {}
+    for item in options.liberty:
+        key, path = item.split("=", 1)
+        corner, view = key.split(":", 1)
+        views.setdefault(corner, {})[view] = path
     timing = dict(item.split("=", 1) for item in options.timing)
-    if not liberty or set(liberty) != set(timing):
-        result(False, f"Liberty views {sorted(liberty)} and block timing {sorted(timing)} do not pair up")
-    for corner in sorted(liberty):
+    if set(views) != set(CORNERS) or set(timing) != set(CORNERS):
+        result(False, f"Liberty views of {sorted(views)} and block timing of {sorted(timing)}, "
+               f"expected both at {sorted(CORNERS)}")
+    compared = 0
+    for corner in sorted(set(views) & set(timing)):
         try:
-            check_liberty(corner, liberty[corner], timing[corner], ports, options)
+            compared += check_corner(corner, views[corner], timing[corner], ports, options)
         except (OSError, ValueError, KeyError, IndexError) as error:
             result(False, f"{corner} Liberty check stopped: {error}")
 
-    print(f"{'FAIL' if failures else 'PASS'} views: {failures} failed")
+    print(f"{'FAIL' if failures else 'PASS'} views: {failures} of {items} items failed, "
+          f"{compared} timing values compared")
     return 1 if failures else 0
 
 
