@@ -190,6 +190,7 @@ signoff:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory fill
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
@@ -253,8 +254,48 @@ eco-install:
 	cp $(ECO_RESULTS)/6_final.odb $(WORK_HOME)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(WORK_HOME)/final.gds
 
+# METAL FILL
+# The fill variant starts from the database of the last ECO round, which make eco installs, with sign-off's
+# extraction of it, and its final stage streams the GDS that sign-off reads.
+FILL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cmc/fill
+FILL_PARASITICS = build/signoff/cmc.parasitics.fill
+FILL_ORFS = $(ORFS) FLOW_VARIANT=fill CMC_SLOW_SPEF=$(CURDIR)/$(FILL_PARASITICS)/parasitics/slow_1p08V_125C.spef
+.PHONY: fill fill-final
+
+fill: override NUM_CORES := 6
+fill:
+	signoff run signoff/cmc.toml --only parasitics --out $(FILL_PARASITICS)
+	mkdir -p $(FILL_RESULTS)
+	cp $(WORK_HOME)/results/ihp-sg13g2/cmc/eco2/6_final.odb $(FILL_RESULTS)/fill_start.odb
+	for stage in fill_start 6_1_fill 6_final; do \
+		cp $(WORK_HOME)/results/ihp-sg13g2/cmc/eco2/6_final.sdc $(FILL_RESULTS)/$$stage.sdc || exit 1; \
+	done
+	$(FILL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fill.tcl RUN_LOG_NAME_STEM=6_0_metal_fill
+	$(MAKE) --no-print-directory fill-final
+
+fill-final: override NUM_CORES := 6
+fill-final:
+	$(FILL_ORFS) do-6_report do-gds
+	cp $(FILL_RESULTS)/6_final.odb $(WORK_HOME)/final.odb
+	cp $(FILL_RESULTS)/6_final.gds $(WORK_HOME)/final.gds
+
 # Picture of the routed block for the README and runs/, with the signal routing of Metal2 to Metal5
 ROUTED_IMAGE ?= runs/routed.png
 FINAL_DEF ?= $(ECO_RESULTS)/6_final.def
 routed-image:
 	klayout -zz -r flow/routed_image.py -rd def_file=$(FINAL_DEF) -rd png_file=$(ROUTED_IMAGE) -rd width=900
+
+# FILL COUPLING BOUND
+# Sign-off's extraction does not see the floating fill. A copy of the final database with every fill shape
+# tied to VSS is extracted and timed by sign-off in a folder of its own, which bounds the fill's effect on
+# timing and electrical limits from above.
+BOUND_BUILD = build/fill_bound
+.PHONY: fill-bound
+fill-bound:
+	rm -rf $(BOUND_BUILD)
+	mkdir -p $(BOUND_BUILD)
+	FILL_ODB=$(WORK_HOME)/final.odb BOUND_ODB=$(BOUND_BUILD)/final.odb openroad -no_init -no_splash -threads 1 -exit \
+		scripts/fill_bound.tcl
+	cp $(WORK_HOME)/synth.v $(WORK_HOME)/final.gds $(BOUND_BUILD)/
+	signoff run signoff/cmc.toml --only parasitics,timing,electrical,power -j $(NUM_CORES) -D build=$(BOUND_BUILD) \
+		--out build/signoff/cmc.fill_bound

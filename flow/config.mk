@@ -91,6 +91,17 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# METAL FILL
+# After the last ECO round, Metal1 to TopMetal1 are filled from the platform's rules (make fill). Fill stays
+# 5 um clear of each block pin and of the band between the pin and the die edge.
+export CMC_FILL_RULES = $(OBJECTS_DIR)/fill_rules.json
+export CMC_FILL_PIN_CLEARANCE = 5.0
+# Tied to ground, the fill cost up to 0.58 ns of setup at slow, so the nets of paths within 0.8 ns of
+# failing keep fill 2 um away on their own layer and 0.5 um beyond their footprint above and below.
+export CMC_FILL_CRITICAL_SLACK = 0.8
+export CMC_FILL_NET_CLEARANCE = 2.0
+export CMC_FILL_NET_OVERLAP = 0.5
+
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
 

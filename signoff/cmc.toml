@@ -2,10 +2,14 @@ include = "signoff/cmc.limits.toml"
 design = "design.json"
 patience = 3
 
+# Another build is judged with -D build=FOLDER.
+[vars]
+build = "build/cmc"
+
 [files]
-synth = "build/cmc/synth.v"
-odb = "build/cmc/final.odb"
-gds = "build/cmc/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -16,9 +20,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "u_classmap.gen_sram*.u_sram.u_macro/A_DOUT*"
 reason = "Liberty capacitance limit in the wrong unit; held to the SDC's 64 fF"
 
-# At this die size the kit's extra rules take over an hour, and a release leaves them out too.
+# At this die size the kit's extra rules take hours, and a release leaves them out too. They run in
+# signoff/cmc_extra.toml.
 [decks]
 extra_rules = false
+density = true
 
 [[mode]]
 name = "func"
