@@ -6,7 +6,7 @@ by reviewers who had no part in it. Each finding below has its failing case,
 its severity, the fix now in the specification, and the test or run that covers
 it. A second reading of the plan added the cases C1 to C4. The status column
 says whether that test or run exists and passes on the design as it stands
-(bench and layout at run signoff_7).
+(bench and layout at run signoff_7, and H1 to H3 at run signoff_11).
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +145,41 @@ says whether that test or run exists and passes on the design as it stands
      - bench ``reset_min`` (``presetn`` in every cycle of a write crossing:
        old or new value, never mixed)
      - passes
+   * - H1
+     - The abstract obstructs Metal1 to Metal5 over the whole outline, so the
+       chip's fill cannot enter the block, and the block's white space (the
+       north centre between the SRAM towers, the corridor margins, the pin
+       channels) left Metal1 to Metal5 at 5.8 to 25.8% against the kit's
+       global minimum of 35%, with 94 local windows under 25%.
+     - high
+     - ``make fill`` fills Metal1 to TopMetal1 after the last ECO round,
+       clear of the signal pins and of the nets of paths within 0.8 ns of
+       failing, and sign-off checks density. Activ (30.2%) and TopMetal2
+       (left to the chip) stay below the kit's global minimum, in
+       signoff/pending.
+     - runs fill_1 and signoff_11 (density on the filled GDS, LVS with the
+       fill, ``make fill-bound`` for timing with the fill tied to ``VSS``)
+     - open (Activ, TopMetal2)
+   * - H2
+     - The GDS of release 1.0 had never been through the kit's extra DRC
+       rules, so a marker in the two tiles that an earlier trial left
+       unfinished would reach the chip.
+     - medium
+     - signoff/cmc_extra.toml runs sign-off's drc with the extra rules and
+       density, alone, on the filled GDS.
+     - run drc_extra_1
+     - see run drc_extra_1
+   * - H3
+     - ``bin_in_tready`` is combinational from several registers, and its one
+       Liberty clock-to-output, from the latest path, was read by the chip's
+       hold check too, 0.42 ns late at fast against 50 ps of hold
+       uncertainty. The views also left out the 5% derates, 77 to 282 ps
+       optimistic at the inputs.
+     - high
+     - A min and a max view for each corner, written from the block's own
+       derated timing of every port (earliest clock-to-output in the min
+       view, latest in the max view), and a view check over every port.
+     - ``make handoff`` (view check and its failing demonstration), run
+       signoff_11
+     - passes
+

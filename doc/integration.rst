@@ -175,6 +175,40 @@ and east edges, 3.78 um from the south edge and 3.62 um from the north edge. Ins
 keep-outs of 10 um on their pin edges and 4.8 um on the others, and the pass-through corridor holds
 only the bus. These need nothing from the chip.
 
+Metal fill
+----------
+
+The block carries its own metal fill, since the abstract keeps the chip's fill out of the outline.
+``make fill`` adds it after the last ECO round, and the GDS and database that sign-off reads contain it.
+Fill shapes are floating, on the kit's fill datatype (22) of each layer.
+
+=========  ===============  ===========  ==========  ===========  ===========
+Layer      Shapes (um)      Apart (um)   From metal  Density      Kit minimum
+=========  ===============  ===========  ==========  ===========  ===========
+Metal1     2 x 5, 1 x 2, 1  0.6          0.6         46.4%   35%
+Metal2     5 x 2, 2 x 1, 1  0.6          0.6         37.8%   35%
+Metal3     2 x 5, 1 x 2, 1  0.6          0.6         39.4%   35%
+Metal4     5 x 2            0.6          1.0         43.2%   35%
+Metal5     2 x 5            1.2          1.0         39.2%   35%
+TopMetal1  10 x 5           3.0          4.9         35.5%  25%
+TopMetal2  none                                      0%           25%
+=========  ===============  ===========  ==========  ===========  ===========
+
+Densities are sign-off's density check on the GDS of run fill_1. Every 800 um window passes the kit's
+local minimum of 25% on Metal1 to Metal5. Fill keeps its spacing from metal also from the die edge, and
+stays 5 um clear of every signal pin and of the band between the pin and the edge, on the pin's layer
+and the layers above and below, so that the chip's wires reach the pins as before.
+
+The chip must know three things about the fill:
+
+- Sign-off's extraction does not see floating fill, so the block's SPEF and Liberty views leave it out.
+  With every fill shape tied to ``VSS`` instead, which bounds its coupling from above, the block keeps
+  0.197 ns of setup at slow and 0.024 ns of hold at fast (``make fill-bound``, run fill_1).
+  Nets of paths within 0.8 ns of failing keep fill 2 um away on their own layer for that reason.
+- Activ covers 30.2% of the outline against the kit's global minimum of 35%. The block has no Activ
+  fill, so the chip's global Activ density must make up for it elsewhere.
+- TopMetal2 is the chip's layer, and its density over the block comes from the chip's grid and fill.
+
 Antenna
 -------
 
@@ -195,14 +229,14 @@ Sign-off's power over the bench run ``workload`` (33,457 ns with ``clk`` at 8.51
 20 ns, typical corner, 1.20 V, 25 C) was 81.83 mW, about 68 mA from the supply (signoff_10). The table
 splits it in two ways.
 
-=========  ==============  ====================  ==============
-Kind       mW             Group                 mW
-=========  ==============  ====================  ==============
-internal   61.48           clock network         37.65
-switching  20.33           registers             33.43
-leakage    0.02            combinational logic   9.30
-\                          SRAMs                 1.45
-=========  ==============  ====================  ==============
+=========  =====  ===================  =====
+Kind       mW     Group                mW
+=========  =====  ===================  =====
+internal   61.48  clock network        37.65
+switching  20.33  registers            33.43
+leakage    0.02   combinational logic  9.30
+\                 SRAMs                1.45
+=========  =====  ===================  =====
 
 The activity comes from a bench run without cell delays, so glitch power is left out. The SRAM share
 rests on the kit's typical SRAM view.
@@ -330,8 +364,7 @@ with ``test_mode`` and ``scan_en`` at 0. The shift mode has its SDC files.
 Left to the chip, or not checked
 --------------------------------
 
-- Metal fill and the density rules. The block has filler cells in its rows but no metal fill, and
-  sign-off did not check density (signoff_10).
+- Activ and TopMetal2 density (Metal fill).
 - The kit's extra DRC rules. Sign-off leaves them out of a release of over 10,000 cells, and the block
   has 69,542 placed cells (signoff_10). One trial with them on, on the GDS of run signoff_6, was stopped
   after 3 h 8 min with two of six tiles unfinished, so they stay unchecked.
