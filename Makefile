@@ -279,6 +279,12 @@ fill-final:
 	cp $(FILL_RESULTS)/6_final.odb $(WORK_HOME)/final.odb
 	cp $(FILL_RESULTS)/6_final.gds $(WORK_HOME)/final.gds
 
+# Picture of the fill for runs/, Metal2 and Metal3 in a window of 60 x 40 um in the north centre
+FILL_IMAGE ?= runs/fill.png
+fill-image:
+	klayout -zz -r flow/fill_image.py -rd gds_file=$(WORK_HOME)/final.gds -rd png_file=$(FILL_IMAGE) -rd width=900 \
+		-rd window=1200,1200,40
+
 # Picture of the routed block for the README and runs/, with the signal routing of Metal2 to Metal5
 ROUTED_IMAGE ?= runs/routed.png
 FINAL_DEF ?= $(ECO_RESULTS)/6_final.def

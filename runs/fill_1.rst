@@ -82,7 +82,7 @@ slew limits with the fill tied.
 Density and checks
 ------------------
 
-The final fill has 972,123 shapes. 949 were taken out at the 522 signal pins, which keep fill 5 um
+The final fill has 972,123 shapes (runs/fill.png shows Metal2 fill in blue and Metal3 fill in teal between the grey wires, in 60 x 40 um at x = 1200 um, y = 1200 um, from ``make fill-image``). 949 were taken out at the 522 signal pins, which keep fill 5 um
 away on their own layer and the layers above and below, as far as the die edge.
 
 .. list-table::
