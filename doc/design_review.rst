@@ -166,9 +166,11 @@ says whether that test or run exists and passes on the design as it stands
        unfinished would reach the chip.
      - medium
      - signoff/cmc_extra.toml runs sign-off's drc with the extra rules and
-       density, alone, on the filled GDS.
-     - run drc_extra_1
-     - see run drc_extra_1
+       density on the filled GDS, started as soon as the fill stage has
+       streamed it.
+     - runs drc_extra_1 and drc_extra_2 (tiles 1, 2, 3 and 5 without a
+       marker on the release GDS)
+     - open (tiles 0 and 4 not ended)
    * - H3
      - ``bin_in_tready`` is combinational from several registers, and its one
        Liberty clock-to-output, from the latest path, was read by the chip's

@@ -7,10 +7,12 @@ the east, and the buffer manager's 128-bit bus passes through it from north to s
 do is given in the interface note (Interface of Archivolt-CMC), and the floorplan, clocking and timing
 budget in the specification (Archivolt-CMC specification).
 
-The block is release 1.0 (commit ``2f189f0``, tag ``v1.0``). Unless a figure says otherwise, it comes
-from run signoff_10, one ``make signoff`` from a clean checkout of that commit that ended in SIGNOFF
-PASS. Positions are in um from the south-west corner of the
-die, and a pin position is the centre of its shape.
+The block is release 1.1 (commit ``7d27f8c``, tag ``v1.1``), built by run signoff_11, one ``make
+signoff`` from a clean checkout of that commit. It ended in SIGNOFF OPEN, because the kit's global Activ
+and TopMetal2 densities stay below their minimum (Metal fill). Up to the metal fill, signoff_11 rebuilt
+the database of release 1.0 (run signoff_10) exactly, and every figure of sign-off and of the project's
+checks that these notes quote from signoff_10 came out the same in signoff_11. Positions are in um from
+the south-west corner of the die, and a pin position is the centre of its shape.
 
 Pins
 ----
@@ -185,16 +187,16 @@ Fill shapes are floating, on the kit's fill datatype (22) of each layer.
 =========  ===============  ===========  ==========  ===========  ===========
 Layer      Shapes (um)      Apart (um)   From metal  Density      Kit minimum
 =========  ===============  ===========  ==========  ===========  ===========
-Metal1     2 x 5, 1 x 2, 1  0.6          0.6         46.4%   35%
-Metal2     5 x 2, 2 x 1, 1  0.6          0.6         37.8%   35%
-Metal3     2 x 5, 1 x 2, 1  0.6          0.6         39.4%   35%
-Metal4     5 x 2            0.6          1.0         43.2%   35%
-Metal5     2 x 5            1.2          1.0         39.2%   35%
-TopMetal1  10 x 5           3.0          4.9         35.5%  25%
+Metal1     2 x 5, 1 x 2, 1  0.6          0.6         46.4%        35%
+Metal2     5 x 2, 2 x 1, 1  0.6          0.6         37.8%        35%
+Metal3     2 x 5, 1 x 2, 1  0.6          0.6         39.4%        35%
+Metal4     5 x 2            0.6          1.0         43.2%        35%
+Metal5     2 x 5            1.2          1.0         39.2%        35%
+TopMetal1  10 x 5           3.0          4.9         35.5%        25%
 TopMetal2  none                                      0%           25%
 =========  ===============  ===========  ==========  ===========  ===========
 
-Densities are sign-off's density check on the GDS of run fill_1. Every 800 um window passes the kit's
+Densities are sign-off's density check on the GDS of runs fill_1 and signoff_11, which agree. Every 800 um window passes the kit's
 local minimum of 25% on Metal1 to Metal5. Fill keeps its spacing from metal also from the die edge, and
 stays 5 um clear of every signal pin and of the band between the pin and the edge, on the pin's layer
 and the layers above and below, so that the chip's wires reach the pins as before.
@@ -365,9 +367,11 @@ Left to the chip, or not checked
 --------------------------------
 
 - Activ and TopMetal2 density (Metal fill).
-- The kit's extra DRC rules. Sign-off leaves them out of a release of over 10,000 cells, and the block
-  has 69,542 placed cells (signoff_10). One trial with them on, on the GDS of run signoff_6, was stopped
-  after 3 h 8 min with two of six tiles unfinished, so they stay unchecked.
+- Part of the kit's extra DRC rules. Sign-off leaves them out of a release of over 10,000 cells, and the
+  block has 69,542 placed cells. On the release GDS, four of their six tiles ended without a marker,
+  the metal fill rules among them, but tile 0 (the front-end extra rules of wells, Activ, gate poly,
+  implants and contacts) and tile 4 (latch-up, LU.c and LU.c1) had not ended after 1 h 50 min (run
+  drc_extra_2), so those rules are still unchecked.
 - The inside of the SRAMs, which DRC takes as black boxes from the kit, checking only their pins and
   the spacing to their metal.
 - Spacing between block and chip shapes across the outline, which only the chip's DRC sees.

@@ -244,6 +244,38 @@ hold figure the worst over all corners.
      - 0
      - 0
      - 1,369,221
+   * - `fill_1 <fill_1.rst>`_
+     - metal fill after the last ECO round; sign-off on the filled GDS fails only the Activ and TopMetal2 densities; fill tied to ``VSS`` keeps +0.197 ns of setup
+     - +0.282
+     - 0.000
+     - +0.027
+     - 0
+     - 0
+     - 1,369,221
+   * - `drc_extra_1 <drc_extra_1.rst>`_
+     - extra DRC rules on the first fill's GDS, four of six tiles clean, stopped by the machine's shutdown
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - `signoff_11 <signoff_11.rst>`_
+     - release 1.1: one make signoff from a clean checkout of ``7d27f8c`` with fill and density, SIGNOFF OPEN; release run, hand-off views, fill bound
+     - +0.282
+     - 0.000
+     - +0.027
+     - 0
+     - 0
+     - 1,369,221
+   * - `drc_extra_2 <drc_extra_2.rst>`_
+     - extra DRC rules on signoff_11's GDS, four of six tiles clean, tiles 0 and 4 not ended
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The routed block of release 1.0 (signoff_10) is in runs/routed.png (``make routed-image``). The picture
