@@ -370,7 +370,7 @@ Left to the chip, or not checked
 - Part of the kit's extra DRC rules. Sign-off leaves them out of a release of over 10,000 cells, and the
   block has 69,542 placed cells. On the release GDS, four of their six tiles ended without a marker,
   the metal fill rules among them, but tile 0 (the front-end extra rules of wells, Activ, gate poly,
-  implants and contacts) and tile 4 (latch-up, LU.c and LU.c1) had not ended after 1 h 50 min (run
+  implants and contacts) and tile 4 (latch-up, LU.c and LU.c1) had not ended after 2 h 13 min (run
   drc_extra_2), so those rules are still unchecked.
 - The inside of the SRAMs, which DRC takes as black boxes from the kit, checking only their pins and
   the spacing to their metal.

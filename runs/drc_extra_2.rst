@@ -23,8 +23,8 @@ back end (main rules)               no marker                        06:41      
 wells (main rules)                  no marker                        06:55         23 min
 extra tile 3                        no marker                        06:58         37 min
 extra tile 5                        no marker                        07:18         20 min
-extra tile 0                        not ended                        06:05         still running at 1 h 50 min
-extra tile 4                        not ended                        06:05         still running at 1 h 50 min
+extra tile 0                        not ended                        06:05         still running at 2 h 13 min
+extra tile 4                        not ended                        06:05         still running at 2 h 13 min
 ==================================  ===============================  ============  ================
 
 Tile 5 holds the fill rules of the metal layers (MFil.a1, MFil.b, MFil.d and their TopMetal1 twins), so
@@ -32,7 +32,7 @@ every fill shape passed them. Tile 0 holds the front-end extra rules (wells, Act
 thick oxide, gate poly and its fill, implants, salicide block, contacts, the bipolar devices), and
 tile 4 the latch-up rules LU.c and LU.c1.
 
-Tiles 0 and 4 were still running at 07:55, when this record was written, 2 h after the run's start.
+Tiles 0 and 4 were still running at 08:18, when this record was written, 2 h 23 min after the run's start.
 They are the same two tiles that the first try left running after 1 h 38 min (run drc_extra_1). The
 session's time for runs ends before they can be expected to end, so the item stays open: the
 front-end extra rules and the latch-up rules LU.c and LU.c1 are unchecked on every GDS of the block.
