@@ -88,8 +88,12 @@ export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FILL
-# Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells.
+# Until the last ECO round the rows are filled with plain fill cells, since decap cells placed after detailed
+# routing broke the kit's rule M1.b. The fill stage then puts decap cells in their place, for the Activ that
+# they carry, and routes again around them, with Metal1 wires and Via1 cuts kept 0.3 um from each decap cell.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export CMC_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export CMC_DECAP_CLEARANCE = 0.3
 
 # METAL FILL
 # After the last ECO round, Metal1 to TopMetal1 are filled from the platform's rules (make fill). Fill stays

@@ -3,6 +3,122 @@ load_design fill_start.odb fill_start.sdc
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# DECAP CELLS
+# The rows' fill cells carry 24 to 30% Activ, which left the die at 30.2% against the kit's global minimum of
+# 35% (AFil.g), and Activ fill in the top cell may not overlap a cell. Decap cells carry 49 to 50%. They take
+# the fill cells' place here, after the last ECO round, and the router runs once more, so that it meets their
+# Metal1 as it routes: placed after detailed routing, they broke M1.b. Every signal net with a Metal1 wire or a
+# Via1 cut over a decap cell, or within CMC_DECAP_CLEARANCE of one, loses its wires and is routed again.
+remove_fillers
+filler_placement [concat $::env(CMC_DECAP_CELLS) $::env(FILL_CELLS)]
+global_connect
+set decap_masters $::env(CMC_DECAP_CELLS)
+set grid [expr {20 * $dbu}]
+set clearance [expr {round($::env(CMC_DECAP_CLEARANCE) * $dbu)}]
+set decap_buckets [dict create]
+set decap_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $decap_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  incr decap_count
+  set box [$inst getBBox]
+  set rect [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  for {set gx [expr {[lindex $rect 0] / $grid}]} {$gx <= [lindex $rect 2] / $grid} {incr gx} {
+    for {set gy [expr {[lindex $rect 1] / $grid}]} {$gy <= [lindex $rect 3] / $grid} {incr gy} {
+      dict lappend decap_buckets $gx,$gy $rect
+    }
+  }
+}
+utl::info FLW 944 "$decap_count decap cells placed"
+
+proc over_decap {x0 y0 x1 y1} {
+  upvar decap_buckets buckets grid grid
+  foreach gx [lsort -unique [list [expr {$x0 / $grid}] [expr {$x1 / $grid}]]] {
+    foreach gy [lsort -unique [list [expr {$y0 / $grid}] [expr {$y1 / $grid}]]] {
+      if {![dict exists $buckets $gx,$gy]} {
+        continue
+      }
+      foreach rect [dict get $buckets $gx,$gy] {
+        lassign $rect a0 b0 a1 b1
+        if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set metal1 [[$block getTech] findLayer Metal1]
+set via_half [expr {round(0.2 * $dbu)}]
+set decap_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  set hit 0
+  while {!$hit && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT} {
+      set previous {}
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      if {$previous ne "" && [$via getBottomLayer] eq $metal1} {
+        lassign $previous x y
+        set hit [over_decap [expr {$x - $via_half}] [expr {$y - $via_half}] [expr {$x + $via_half}] \
+          [expr {$y + $via_half}]]
+      }
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_RECT} {
+      if {$previous ne "" && [$decoder getLayer] eq $metal1} {
+        lassign $previous x y
+        lassign [$decoder getRect] dx0 dy0 dx1 dy1
+        set hit [over_decap [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      }
+      continue
+    }
+    if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    set point [lrange [$decoder getPoint] 0 1]
+    set layer [$decoder getLayer]
+    if {$layer eq $metal1} {
+      lassign $point x1 y1
+      lassign $point x0 y0
+      if {$previous ne ""} {
+        lassign $previous x0 y0
+      }
+      set half [expr {[$layer getWidth] / 2}]
+      set hit [over_decap [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+        [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+    }
+    set previous $point
+  }
+  if {$hit} {
+    odb::dbWire_destroy $wire
+    incr decap_nets
+  }
+}
+utl::info FLW 945 "$decap_nets nets with Metal1 over or beside a decap cell to route again"
+
+set arguments ""
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$arguments -output_drc $::env(REPORTS_DIR)/decap_route_drc.rpt -verbose 1
+if {[check_antennas -report_file $::env(REPORTS_DIR)/decap_antennas.log]} {
+  utl::error FLW 946 "antenna violations after routing around the decap cells"
+}
+check_placement
+
 # CRITICAL NETS
 # Sign-off's extraction leaves floating fill out. With every fill shape tied to ground, setup at slow lost
 # up to 0.58 ns, so the nets of every path within 0.8 ns of failing at slow keep fill further away.
