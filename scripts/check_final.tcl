@@ -294,6 +294,94 @@ result [expr {$cell_area > 0 && $hold_share < 8.0}] [format \
   "hold buffers %.2f%% of standard-cell area (under 8%%): %d cells, %.0f of %.0f um2" \
   $hold_share $hold_count $hold_area $cell_area]
 
+# TOPMETAL2
+# TopMetal2 belongs to the chip, so the block draws nothing on it: no signal or supply wire, via, fill, pin or
+# obstruction, and no cell or SRAM with a shape on it. The kit's global density rule for TopMetal2 (TM2.c) is
+# the chip's to meet.
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set tm2_uses {}
+proc via_uses {via layer} {
+  expr {$via ne "NULL" && ([$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer)}
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set used [expr {[via_uses [$box getTechVia] $tm2] || [via_uses [$box getBlockVia] $tm2]}]
+      } else {
+        set used [expr {[$box getTechLayer] eq $tm2}]
+      }
+      if {$used} {
+        lappend tm2_uses "supply wire of [$net getName]"
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set used [via_uses [$decoder getTechVia] $tm2]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set used [via_uses [$decoder getVia] $tm2]
+    } elseif {$opcode == $odb::dbWireDecoder_ITERM || $opcode == $odb::dbWireDecoder_BTERM} {
+      continue
+    } else {
+      set used [expr {[$decoder getLayer] eq $tm2}]
+    }
+    if {$used} {
+      lappend tm2_uses "wire of [$net getName]"
+      break
+    }
+  }
+}
+foreach fill [$block getFills] {
+  if {[$fill getTechLayer] eq $tm2} {
+    lappend tm2_uses "fill at [[$fill getRect] ll]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $tm2} {
+        lappend tm2_uses "pin [$bterm getName]"
+      }
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $tm2} {
+    lappend tm2_uses "obstruction"
+  }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters {
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $boxes {
+    if {[$box getTechLayer] eq $tm2} {
+      lappend tm2_uses "master $name"
+      break
+    }
+  }
+}
+foreach use [lrange $tm2_uses 0 9] {
+  puts "  TopMetal2: $use"
+}
+result [expr {$tm2 ne "NULL" && ![llength $tm2_uses]}] [format \
+  "TopMetal2: %d uses in the block (none: the layer is the chip's)" [llength $tm2_uses]]
+
 # CLOCK SKEW AND INSERTION DELAY
 set script [file normalize [info script]]
 set threads [ord::thread_count]

@@ -67,12 +67,16 @@ for {set stage 0} {$$stage < 3} {incr stage} {
 }
 $$clock_pin connect $$net
 puts "clock of [$$register getName] delayed by three cells"
+
+# TOPMETAL2 FILL SHAPE
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+odb::dbFill_create $$block 0 0 $$tm2 [expr {100 * $$dbu}] [expr {100 * $$dbu}] [expr {110 * $$dbu}] [expr {110 * $$dbu}]
 write_db $$::env(BROKEN_ODB)
 endef
 
-# The check must fail on a copy of the database with pt_out[5] two tracks east, a hold cell of 800 by 800 um
-# and three delay cells ahead of one pass-through register's clock pin. The copy is timed on the placement
-# estimate, because no SPEF has the delay cells.
+# The check must fail on a copy of the database with pt_out[5] two tracks east, a hold cell of 800 by 800 um,
+# three delay cells ahead of one pass-through register's clock pin and a fill shape on TopMetal2. The copy
+# is timed on the placement estimate, because no SPEF has the delay cells.
 check-final-fails:
 	mkdir -p $(CHECKS_DIR)
 	$(file > $(CHECKS_DIR)/final_faults.tcl,$(FINAL_FAULTS))
@@ -87,6 +91,7 @@ check-final-fails:
 	grep '^FAIL hold buffers' $(CHECKS_DIR)/final_broken.log
 	grep '^FAIL clk skew at slow' $(CHECKS_DIR)/final_broken.log
 	grep '^FAIL clk skew at fast' $(CHECKS_DIR)/final_broken.log
+	grep '^FAIL TopMetal2: 1 uses' $(CHECKS_DIR)/final_broken.log
 
 # GRID CURRENT DENSITY
 # Sign-off's grid model has neither widths nor cut counts, so both come from the supply shapes of the
