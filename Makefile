@@ -285,6 +285,13 @@ fill-image:
 	klayout -zz -r flow/fill_image.py -rd gds_file=$(WORK_HOME)/final.gds -rd png_file=$(FILL_IMAGE) -rd width=900 \
 		-rd window=1200,1200,40
 
+# Picture of the rows for runs/, Activ (green) and GatPoly (red) in a window of 60 x 40 um in the north
+# centre: decap cells carry the wide Activ and poly plates
+DECAP_IMAGE ?= runs/decap.png
+decap-image:
+	klayout -zz -r flow/fill_image.py -rd gds_file=$(WORK_HOME)/final.gds -rd png_file=$(DECAP_IMAGE) -rd width=900 \
+		-rd window=1200,1200,40 -rd layers=1/0:30a030,5/0:d04040
+
 # Picture of the routed block for the README and runs/, with the signal routing of Metal2 to Metal5
 ROUTED_IMAGE ?= runs/routed.png
 FINAL_DEF ?= $(ECO_RESULTS)/6_final.def

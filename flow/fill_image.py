@@ -8,13 +8,19 @@ view = lay.LayoutView()
 view.show_layout(layout, True)
 view.max_hier()
 
-# Metal2 and Metal3 wires in grey tones, their fill in colour
+# Metal2 and Metal3 wires in grey tones, their fill in colour; -rd layers=L/D:RRGGBB,... shows other layers
 colors = {
     (10, 0): 0x707070,
     (30, 0): 0xa0a0a0,
     (10, 22): 0x3060d0,
     (30, 22): 0x20b0b0,
 }
+if 'layers' in globals() and layers:
+    colors = {}
+    for entry in layers.split(','):
+        layer, color = entry.split(':')
+        number, datatype = layer.split('/')
+        colors[(int(number), int(datatype))] = int(color, 16)
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
