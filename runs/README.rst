@@ -277,6 +277,23 @@ hold figure the worst over all corners.
      - 0
      - n/a
 
+   * - `decap_1 <decap_1.rst>`_
+     - fill stage with decap cells on signoff_11's database of the last ECO round, then sign-off: Activ 38.95%, SIGNOFF OPEN on the TopMetal2 'tool:' row alone
+     - +0.282
+     - 0.000
+     - +0.027
+     - 0
+     - 0
+     - 1,369,221
+   * - `drc_extra_3 <drc_extra_3.rst>`_
+     - extra DRC rules on the release 1.1 and decap_1 GDS beside other runs; six processes lost to the out-of-memory killer, no verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The routed block of release 1.0 (signoff_10) is in runs/routed.png (``make routed-image``). The picture
 below shows run place_1 after global placement, with the SRAM keep-outs (red), the fences (green), the TopMetal1 and Metal5 straps and the

@@ -11,7 +11,7 @@ cmc,hold_slack_ns,0.027365
 cmc,max_delays_ns,8.5
 cmc,multicycles,3
 cmc,period_ns,8.51
-cmc,power_mw,81.8298
+cmc,power_mw,81.9656
 cmc,setup_slack_ns,0.281899
 cmc,synth_cells,99398
 cmc,timed_endpoints,51204
