@@ -154,12 +154,16 @@ says whether that test or run exists and passes on the design as it stands
      - high
      - ``make fill`` fills Metal1 to TopMetal1 after the last ECO round,
        clear of the signal pins and of the nets of paths within 0.8 ns of
-       failing, and sign-off checks density. Activ (30.2%) and TopMetal2
-       (left to the chip) stay below the kit's global minimum, in
-       signoff/pending.
+       failing, and sign-off checks density. Activ (30.2% in release 1.1)
+       now comes from decap cells in the rows (flow/decap.tcl), 38.95% in
+       run decap_1. TopMetal2 is left to the chip: a 'tool:' row in
+       signoff/pending, with ``make check-final`` failing on any TopMetal2
+       shape in the block.
      - runs fill_1 and signoff_11 (density on the filled GDS, LVS with the
-       fill, ``make fill-bound`` for timing with the fill tied to ``VSS``)
-     - open (Activ, TopMetal2)
+       fill, ``make fill-bound`` for timing with the fill tied to ``VSS``);
+       run decap_1 (Activ, density and LVS with the decap cells)
+     - open (TopMetal2 as a 'tool:' row; decap cells not yet in a release
+       built from a clean checkout)
    * - H2
      - The GDS of release 1.0 had never been through the kit's extra DRC
        rules, so a marker in the two tiles that an earlier trial left

@@ -9,7 +9,10 @@ budget in the specification (Archivolt-CMC specification).
 
 The block is release 1.1 (commit ``7d27f8c``, tag ``v1.1``), built by run signoff_11, one ``make
 signoff`` from a clean checkout of that commit. It ended in SIGNOFF OPEN, because the kit's global Activ
-and TopMetal2 densities stay below their minimum (Metal fill). Up to the metal fill, signoff_11 rebuilt
+and TopMetal2 densities stay below their minimum (Metal fill). Since then the fill stage puts decap
+cells in the rows, which brings Activ to 38.95%. Run decap_1 built that on release 1.1's database up to
+its last ECO round, and sign-off passed it except for TopMetal2 (Metal fill). The next release will
+carry the decap cells, but no ``make signoff`` from a clean checkout has built them yet. Up to the metal fill, signoff_11 rebuilt
 the database of release 1.0 (run signoff_10) exactly, and every figure of sign-off and of the project's
 checks that these notes quote from signoff_10 came out the same in signoff_11. Positions are in um from
 the south-west corner of the die, and a pin position is the centre of its shape.
@@ -187,7 +190,7 @@ Fill shapes are floating, on the kit's fill datatype (22) of each layer.
 =========  ===============  ===========  ==========  ===========  ===========
 Layer      Shapes (um)      Apart (um)   From metal  Density      Kit minimum
 =========  ===============  ===========  ==========  ===========  ===========
-Metal1     2 x 5, 1 x 2, 1  0.6          0.6         46.4%        35%
+Metal1     2 x 5, 1 x 2, 1  0.6          0.6         41.3%        35%
 Metal2     5 x 2, 2 x 1, 1  0.6          0.6         37.8%        35%
 Metal3     2 x 5, 1 x 2, 1  0.6          0.6         39.4%        35%
 Metal4     5 x 2            0.6          1.0         43.2%        35%
@@ -196,8 +199,18 @@ TopMetal1  10 x 5           3.0          4.9         35.5%        25%
 TopMetal2  none                                      0%           25%
 =========  ===============  ===========  ==========  ===========  ===========
 
-Densities are sign-off's density check on the GDS of runs fill_1 and signoff_11, which agree. Every 800 um window passes the kit's
-local minimum of 25% on Metal1 to Metal5. Fill keeps its spacing from metal also from the die edge, and
+Densities are sign-off's density check on the GDS of run decap_1. Release 1.1 (runs fill_1 and
+signoff_11, which agree) had the same figures except Metal1 at 46.4%, because there the rows held fill
+cells and Metal1 fill covered them. Every 800 um window passes the kit's local minimum of 25% on Metal1
+to Metal5.
+
+The rows carry decap cells for Activ. After the last ECO round the fill stage (flow/decap.tcl) fills
+the inside of each run of fill cells with sg13g2_decap_8 and sg13g2_decap_4, one site clear of the
+cells on either side, and routes the block once more: 166,278 and 10,773 of them in decap_1, 2.19 mm2
+between them, beside 0.20 mm2 of sg13g2_fill_1 and sg13g2_fill_2. They carry 50% Activ against 24 to 30%
+in the fill cells, and Activ covers 38.95% of the outline (kit: 35 to 55%), GatPoly 27.06%. They tie
+only to ``VDD`` and ``VSS``, add decoupling to the grid and no timing arc, and the views and the
+netlist leave them out as they leave out fill cells. LVS compares their pins like every other cell's. Fill keeps its spacing from metal also from the die edge, and
 stays 5 um clear of every signal pin and of the band between the pin and the edge, on the pin's layer
 and the layers above and below, so that the chip's wires reach the pins as before.
 
@@ -207,9 +220,13 @@ The chip must know three things about the fill:
   With every fill shape tied to ``VSS`` instead, which bounds its coupling from above, the block keeps
   0.197 ns of setup at slow and 0.024 ns of hold at fast (``make fill-bound``, run fill_1).
   Nets of paths within 0.8 ns of failing keep fill 2 um away on their own layer for that reason.
-- Activ covers 30.2% of the outline against the kit's global minimum of 35%. The block has no Activ
-  fill, so the chip's global Activ density must make up for it elsewhere.
+- Release 1.1 has no decap cells, and there Activ covers 30.2% of the outline against the kit's
+  global minimum of 35%, so with that release the chip's global Activ density must make up for it
+  elsewhere. Decap cells close this from the next release on (run decap_1).
 - TopMetal2 is the chip's layer, and its density over the block comes from the chip's grid and fill.
+  Sign-off's density deck still holds the block to the kit's 25% on TopMetal2, which the block must
+  not draw, so the item stays open in signoff/pending as a 'tool:' row, and ``make check-final`` checks
+  in its place that the block has no TopMetal2 shape.
 
 Antenna
 -------
@@ -366,12 +383,14 @@ with ``test_mode`` and ``scan_en`` at 0. The shift mode has its SDC files.
 Left to the chip, or not checked
 --------------------------------
 
-- Activ and TopMetal2 density (Metal fill).
+- TopMetal2 density (Metal fill), and Activ density for release 1.1, which has no decap cells.
 - Part of the kit's extra DRC rules. Sign-off leaves them out of a release of over 10,000 cells, and the
   block has 69,542 placed cells. On the release GDS, four of their six tiles ended without a marker,
   the metal fill rules among them, but tile 0 (the front-end extra rules of wells, Activ, gate poly,
   implants and contacts) and tile 4 (latch-up, LU.c and LU.c1) had not ended after 2 h 13 min (run
-  drc_extra_2), so those rules are still unchecked.
+  drc_extra_2), so those rules are still unchecked. Later runs on the release 1.1 GDS and on the GDS
+  with decap cells lost their tiles to the machine's memory limit beside other runs (run drc_extra_3),
+  and no extra-rule run has yet judged the GDS with decap cells.
 - The inside of the SRAMs, which DRC takes as black boxes from the kit, checking only their pins and
   the spacing to their metal.
 - Spacing between block and chip shapes across the outline, which only the chip's DRC sees.
