@@ -133,3 +133,22 @@ because the decap cells' Metal1 took the place of most Metal1 fill. Metal2 to To
 TopMetal2 stays empty: it is the chip's layer, and its row in signoff/pending now starts with 'tool:'
 (the density deck holds a block to a whole die's rule on a layer that the requirements give to the chip),
 with ``make check-final`` failing on any TopMetal2 shape in the block as the stand-in.
+
+Fill bound
+----------
+
+``make fill-bound`` tied all 855,616 fill shapes of decap_1 to ``VSS`` and ran sign-off's extraction,
+timing, electrical and power checks on that copy (12:53 to 13:05 UTC), with every check passing:
+
+================================  =================  =================
+With every fill shape on VSS      release 1.1        decap_1
+================================  =================  =================
+setup at slow                     +0.197 ns          +0.205 ns
+hold at fast                      +0.024 ns          +0.024 ns
+worst capacitance at slow         274.9 fF           274.7 fF
+worst slew at slow                0.401 ns           0.398 ns
+power (typical)                   82.93 mW           82.94 mW
+================================  =================  =================
+
+The worst setup path is the same (``u_ct_in.current_bank`` to ``u_ct_in.lane_bin[5]``) and gains 8 ps;
+the only change in the fill is 116,507 fewer Metal1 shapes.
