@@ -152,3 +152,12 @@ power (typical)                   82.93 mW           82.94 mW
 
 The worst setup path is the same (``u_ct_in.current_bank`` to ``u_ct_in.lane_bin[5]``) and gains 8 ps;
 the only change in the fill is 116,507 fewer Metal1 shapes.
+
+Hand-off views
+--------------
+
+``make handoff`` ran on the decap_1 build (13:05 to 13:18 UTC) and its view check passed: ``PASS views: 0
+of 53 items failed, 8616 timing values compared``, with the min and max views at most 0.00 ps optimistic
+and 0.01 ps pessimistic against the block's derated timing at both corners, as in release 1.1. The
+broken copies failed as intended (``FAIL views: 7 of 53 items failed``). The decap cells have no signal
+pin, so the netlist leaves them out, as it leaves out fill cells.
