@@ -39,7 +39,7 @@ Survivors
    * - ``test_mode`` stuck at 0 in the ``pclk`` copy of the ``clk`` reset state (``cmc_reset_sync``, in
        ``u_apb``)
      - new case in the ``apb`` run: in test mode ``CLKRST[1]`` must read 1 in the first access after ``rst_n``
-       rises. The mutant, applied by hand, fails it.
+       rises. The mutant, applied to a copy of the RTL, fails it.
    * - ``gen_pair[1].driver_menable`` in ``u_classmap`` never reset
      - open, equivalent at the ports. The flop's input needs ``reading`` or ``write_pending``, both reset,
        so it clears at the first ``clk`` edge inside the reset, which the minimum reset length with both
@@ -53,7 +53,7 @@ Survivors
        slot. Its only use is ANDed with ``acs_enable``, which is 0 while ``running`` is 0 and is fed from the
        reset ``lookup_valid``, so no lane pushes a decision while the two designs differ.
 
-The two lost-reset mutants were later applied by hand to a copy of the RTL and simulated beside the
+The two lost-reset mutants were later applied to a copy of the RTL and simulated beside the
 unchanged design in every bench run and in three runs with resets in mid-traffic, 40 of them aimed between
 a pair-1 driver edge and the SRAM edge. No output differed, while the mutated flops differed thousands of
 times. No port-level test can catch them. Sign-off's own equivalence proof, which would set them aside,

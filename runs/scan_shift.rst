@@ -65,7 +65,7 @@ passes only if the check then fails. It failed on both chains, in the trace and 
        4    clk     743      743   none     374  FAIL ends at scan_out[3], first or last flop differs from the report, scan_out does not return scan_in at the report length
    FAIL 2 of 16 chains
 
-A netlist in which the last flop of chain 9 had its scan input tied low was also run once by hand. The trace
+A netlist in which the last flop of chain 9 had its scan input tied low was also run once outside the check. The trace
 found 742 flops against 743 in the report, the shift found no delay that matched (379 misses), the check
 reported the cut-off flop as outside every chain, and it exited with code 1.
 
