@@ -286,7 +286,7 @@ hold figure the worst over all corners.
      - 0
      - 1,369,221
    * - `drc_extra_3 <drc_extra_3.rst>`_
-     - extra DRC rules on the release 1.1 and decap_1 GDS beside other runs; six processes lost to the out-of-memory killer, no verdict
+     - extra DRC rules on the release 1.1 and decap_1 GDS beside other runs; six processes lost to the out-of-memory killer, no verdict; a third run on the decap_1 GDS had no verdict when the session's runs ended
      - n/a
      - n/a
      - n/a
