@@ -35,11 +35,12 @@ length.
 What this decided: the extra-rule DRC must run with no build or sign-off run beside it, or with enough
 memory held back for its six tiles (about 30 GB), from the start of a session. A third run on the
 decap_1 GDS (``--out build/signoff/extra4``, ``-j 3``) started at 12:24, with the other runs of the
-session winding down beside it. Sign-off writes its verdict only when every part has ended, and at 13:50,
-when the session's runs had to end, it had none. The reports' dates show which parts had ended: density
-at 13:14, extra tile 4 (latch-up) at 13:28 after 55 minutes, extra tile 1 at 13:35. Tile 0 had run since
-12:33, tiles 2 and 3 since 13:28 and 13:36, and the main rules and tile 5 were still queued. We did not
-read the reports of that run or of the runs above in place of a verdict.
+session winding down beside it. Sign-off writes its verdict only when every part has ended, and at
+13:45, when this record was written, it had none; the session's end stops all runs soon after. The
+reports' dates show which parts had ended: density at 13:14, extra tile 4 (latch-up) at 13:28 after 55
+minutes, extra tile 1 at 13:35. Tile 0 had run since 12:33, tiles 2 and 3 since 13:28 and 13:36, and
+the main rules and tile 5 were still queued. We did not read the reports of that run or of the runs
+above in place of a verdict.
 
 The tile 4 process of the release 1.1 run, left alone after sign-off's own process was killed, was still
-running at 13:50, after nearly 5 hours.
+running at 13:45, after 4 h 54 min.
