@@ -6,7 +6,7 @@ by reviewers who had no part in it. Each finding below has its failing case,
 its severity, the fix now in the specification, and the test or run that covers
 it. A second reading of the plan added the cases C1 to C4. The status column
 says whether that test or run exists and passes on the design as it stands
-(bench and layout at run signoff_7, and H1 to H3 at run signoff_11).
+(bench and layout at run signoff_7, and H1 to H3 at run signoff_12).
 
 .. list-table::
    :header-rows: 1
@@ -155,26 +155,27 @@ says whether that test or run exists and passes on the design as it stands
      - ``make fill`` fills Metal1 to TopMetal1 after the last ECO round,
        clear of the signal pins and of the nets of paths within 0.8 ns of
        failing, and sign-off checks density. Activ (30.2% in release 1.1)
-       now comes from decap cells in the rows (flow/decap.tcl), 38.95% in
-       run decap_1. TopMetal2 is left to the chip: a 'tool:' row in
+       comes from decap cells in the rows since release 1.2
+       (flow/decap.tcl), 38.95%. TopMetal2 is left to the chip: a 'tool:' row in
        signoff/pending, with ``make check-final`` failing on any TopMetal2
        shape in the block.
      - runs fill_1 and signoff_11 (density on the filled GDS, LVS with the
        fill, ``make fill-bound`` for timing with the fill tied to ``VSS``);
-       run decap_1 (Activ, density and LVS with the decap cells)
-     - open (TopMetal2 as a 'tool:' row; decap cells not yet in a release
-       built from a clean checkout)
+       runs decap_1 and signoff_12 (Activ, density and LVS with the decap
+       cells, in a release built from a clean clone)
+     - open (TopMetal2 as a 'tool:' row; every other density rule passes)
    * - H2
      - The GDS of release 1.0 had never been through the kit's extra DRC
        rules, so a marker in the two tiles that an earlier trial left
        unfinished would reach the chip.
      - medium
      - signoff/cmc_extra.toml runs sign-off's drc with the extra rules and
-       density on the filled GDS, started as soon as the fill stage has
-       streamed it.
-     - runs drc_extra_1 and drc_extra_2 (tiles 1, 2, 3 and 5 without a
-       marker on the release GDS)
-     - open (tiles 0 and 4 not ended)
+       density on the filled GDS, with no other DRC or LVS beside it,
+       since its parts together need about 30 GB.
+     - run drc_extra_4 (all six tiles, the main rules and density ended in
+       2 h 19 min on a GDS with release 1.2's layout, no marker; only the
+       TopMetal2 row of H1 fails)
+     - passes
    * - H3
      - ``bin_in_tready`` is combinational from several registers, and its one
        Liberty clock-to-output, from the latest path, was read by the chip's
@@ -185,7 +186,7 @@ says whether that test or run exists and passes on the design as it stands
      - A min and a max view for each corner, written from the block's own
        derated timing of every port (earliest clock-to-output in the min
        view, latest in the max view), and a view check over every port.
-     - ``make handoff`` (view check and its failing demonstration), run
-       signoff_11
+     - ``make handoff`` (view check and its failing demonstration), runs
+       signoff_11 and signoff_12
      - passes
 

@@ -7,14 +7,14 @@ the east, and the buffer manager's 128-bit bus passes through it from north to s
 do is given in the interface note (Interface of Archivolt-CMC), and the floorplan, clocking and timing
 budget in the specification (Archivolt-CMC specification).
 
-The block is release 1.1 (commit ``7d27f8c``, tag ``v1.1``), built by run signoff_11, one ``make
-signoff`` from a clean checkout of that commit. It ended in SIGNOFF OPEN, because the kit's global Activ
-and TopMetal2 densities stay below their minimum (Metal fill). Since then the fill stage puts decap
-cells in the rows, which brings Activ to 38.95%. Run decap_1 built that on release 1.1's database up to
-its last ECO round, and sign-off passed it except for TopMetal2 (Metal fill). The next release will
-carry the decap cells, but no ``make signoff`` from a clean checkout has built them yet. Up to the metal fill, signoff_11 rebuilt
-the database of release 1.0 (run signoff_10) exactly, and every figure of sign-off and of the project's
-checks that these notes quote from signoff_10 came out the same in signoff_11. Positions are in um from
+The block is release 1.2 (commit ``ec2913e``, tag ``v1.2``), built by run signoff_12, one ``make
+signoff`` from a clean clone. It ended in SIGNOFF OPEN, because the kit's global TopMetal2 density
+stays below its minimum on a layer that is the chip's (Metal fill). Release 1.2 adds decap cells in
+the rows to release 1.1 (commit ``7d27f8c``, run signoff_11), which brings Activ from 30.2% to 38.95%.
+Up to the last ECO round, signoff_12 rebuilt the database of release 1.1 exactly, and release 1.1 that
+of release 1.0 (run signoff_10) up to the metal fill, so every figure of sign-off and of the project's
+checks that these notes quote from signoff_10 or signoff_11 came out the same in signoff_12, power,
+static drop and the current check excepted, which the decap cells change. Positions are in um from
 the south-west corner of the die, and a pin position is the centre of its shape.
 
 Pins
@@ -163,9 +163,10 @@ join the macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, which are all on the
 
 TopMetal2 belongs to the chip. The block draws nothing on it, and the chip joins the block's supply
 where its own TopMetal2 straps cross the TopMetal1 straps of the same net. Sign-off fed every TopMetal1
-strap along its whole length and found a static drop of 0.135% (1.62 mV) on ``VSS`` and 0.110% on
-``VDD`` (signoff_10), with the worst grid current at 0.267 of the technology LEF's limit (signoff_10,
-``make check-current``). The chip's TopMetal2 straps of each net must cross the block at a pitch of at
+strap along its whole length and found a static drop of 0.118% (1.42 mV) on ``VSS`` and 0.104% on
+``VDD`` (signoff_12), with the worst grid current at 0.396 of the technology LEF's limit, at a Metal1
+pin segment on ``VSS`` (signoff_12, ``make check-current``; 0.135%, 0.110% and 0.267 in signoff_10,
+without the decap cells). The chip's TopMetal2 straps of each net must cross the block at a pitch of at
 most 1,837 um, the length of the TopMetal1 straps, so that each net crosses every strap of its own at
 least once wherever the grid lies. Fed that way, at worst by one row of each net at an end of the
 straps, the block drops at most 1.97% (1.966% on ``VDD`` fed at the north end, with the grid currents
@@ -199,14 +200,15 @@ TopMetal1  10 x 5           3.0          4.9         35.5%        25%
 TopMetal2  none                                      0%           25%
 =========  ===============  ===========  ==========  ===========  ===========
 
-Densities are sign-off's density check on the GDS of run decap_1. Release 1.1 (runs fill_1 and
-signoff_11, which agree) had the same figures except Metal1 at 46.4%, because there the rows held fill
-cells and Metal1 fill covered them. Every 800 um window passes the kit's local minimum of 25% on Metal1
+Densities are sign-off's density check on the GDS of release 1.2 (run signoff_12; run decap_1 had
+the same layout and figures). Release 1.1 (runs fill_1 and signoff_11, which agree) had the same figures
+except Metal1 at 46.4% and Activ at 30.2%, because there the rows held fill cells and Metal1 fill
+covered them. Every 800 um window passes the kit's local minimum of 25% on Metal1
 to Metal5.
 
 The rows carry decap cells for Activ. After the last ECO round the fill stage (flow/decap.tcl) fills
 the inside of each run of fill cells with sg13g2_decap_8 and sg13g2_decap_4, one site clear of the
-cells on either side, and routes the block once more: 166,278 and 10,773 of them in decap_1, 2.19 mm2
+cells on either side, and routes the block once more: 166,278 and 10,773 of them in release 1.2, 2.19 mm2
 between them, beside 0.20 mm2 of sg13g2_fill_1 and sg13g2_fill_2. They carry 50% Activ against 24 to 30%
 in the fill cells, and Activ covers 38.95% of the outline (kit: 35 to 55%), GatPoly 27.06%. They tie
 only to ``VDD`` and ``VSS``, add decoupling to the grid and no timing arc, and the views and the
@@ -218,11 +220,12 @@ The chip must know three things about the fill:
 
 - Sign-off's extraction does not see floating fill, so the block's SPEF and Liberty views leave it out.
   With every fill shape tied to ``VSS`` instead, which bounds its coupling from above, the block keeps
-  0.197 ns of setup at slow and 0.024 ns of hold at fast (``make fill-bound``, run fill_1).
+  0.205 ns of setup at slow and 0.024 ns of hold at fast (``make fill-bound``, run decap_1, whose
+  database release 1.2 repeats byte for byte).
   Nets of paths within 0.8 ns of failing keep fill 2 um away on their own layer for that reason.
 - Release 1.1 has no decap cells, and there Activ covers 30.2% of the outline against the kit's
   global minimum of 35%, so with that release the chip's global Activ density must make up for it
-  elsewhere. Decap cells close this from the next release on (run decap_1).
+  elsewhere. Release 1.2 closes this with its decap cells (38.95%).
 - TopMetal2 is the chip's layer, and its density over the block comes from the chip's grid and fill.
   Sign-off's density deck still holds the block to the kit's 25% on TopMetal2, which the block must
   not draw, so the item stays open in signoff/pending as a 'tool:' row, and ``make check-final`` checks
@@ -245,7 +248,8 @@ Power
 -----
 
 Sign-off's power over the bench run ``workload`` (33,457 ns with ``clk`` at 8.51 ns and ``pclk`` at
-20 ns, typical corner, 1.20 V, 25 C) was 81.83 mW, about 68 mA from the supply (signoff_10). The table
+20 ns, typical corner, 1.20 V, 25 C) was 81.97 mW, about 68 mA from the supply (signoff_12; 81.83 mW
+in signoff_10, without the decap cells' leakage). The table
 splits it in two ways.
 
 =========  =====  ===================  =====
@@ -253,7 +257,7 @@ Kind       mW     Group                mW
 =========  =====  ===================  =====
 internal   61.48  clock network        37.65
 switching  20.33  registers            33.43
-leakage    0.02   combinational logic  9.30
+leakage    0.16   combinational logic  9.43
 \                 SRAMs                1.45
 =========  =====  ===================  =====
 
@@ -384,13 +388,11 @@ Left to the chip, or not checked
 --------------------------------
 
 - TopMetal2 density (Metal fill), and Activ density for release 1.1, which has no decap cells.
-- Part of the kit's extra DRC rules. Sign-off leaves them out of a release of over 10,000 cells, and the
-  block has 69,542 placed cells. On the release GDS, four of their six tiles ended without a marker,
-  the metal fill rules among them, but tile 0 (the front-end extra rules of wells, Activ, gate poly,
-  implants and contacts) and tile 4 (latch-up, LU.c and LU.c1) had not ended after 2 h 13 min (run
-  drc_extra_2), so those rules are still unchecked. Later runs on the release 1.1 GDS and on the GDS
-  with decap cells lost their tiles to the machine's memory limit beside other runs (run drc_extra_3),
-  and no extra-rule run has yet judged the GDS with decap cells.
+- The kit's extra DRC rules on release 1.1. Sign-off leaves them out of a release of over 10,000
+  cells, and the block has 69,542 placed cells. They ran to the end on a GDS with release 1.2's layout
+  (run drc_extra_4: 862 rules of the main and extra decks, no marker, in 2 h 19 min), but on release
+  1.1's GDS tile 0 (the front-end extra rules of wells, Activ, gate poly, implants and contacts) and
+  tile 4 (latch-up) never ended (runs drc_extra_2 and drc_extra_3).
 - The inside of the SRAMs, which DRC takes as black boxes from the kit, checking only their pins and
   the spacing to their metal.
 - Spacing between block and chip shapes across the outline, which only the chip's DRC sees.

@@ -293,6 +293,22 @@ hold figure the worst over all corners.
      - n/a
      - n/a
      - n/a
+   * - `drc_extra_4 <drc_extra_4.rst>`_
+     - extra DRC rules and density on the decap_1 GDS, alone beside flow stages, four jobs: ended in 2 h 19 min with no marker; only the TopMetal2 'tool:' row fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - `signoff_12 <signoff_12.rst>`_
+     - release 1.2: one make signoff from a clean clone of ``7400445``, gone on from its routed database at ``ec2913e``, with decap cells; SIGNOFF OPEN on the TopMetal2 'tool:' row alone; release run SIGNOFF FAIL on that row alone; hand-off views
+     - +0.282
+     - 0.000
+     - +0.027
+     - 0
+     - 0
+     - 1,369,221
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The routed block of release 1.0 (signoff_10) is in runs/routed.png (``make routed-image``). The picture
