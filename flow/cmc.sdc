@@ -31,8 +31,9 @@ set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
 # test_mode bypasses both reset synchronizers, and scan_en shifts the chains and opens every clock gate.
-# Sign-off holds scan_en by case analysis in each mode. The flow leaves it free, so that its net gets a
-# buffer tree and the shift paths get hold repair, and times its setup only in sign-off's shift mode.
+# Sign-off holds scan_en at 0 in func mode and leaves it free in shift mode, where its SE and clock-gate
+# pins get setup and hold against both clocks at 40 ns. The flow leaves it free too, so that its net gets a
+# buffer tree and hold repair, but cuts its setup, which only the shift mode's 40 ns period bounds.
 if {$mode eq "shift"} {
   set test_value 1
 } else {
@@ -40,7 +41,9 @@ if {$mode eq "shift"} {
 }
 set_case_analysis $test_value [get_ports test_mode]
 if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis $test_value [get_ports scan_en]
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 } else {
   set_false_path -setup -from [get_ports scan_en]
 }
@@ -90,6 +93,12 @@ if {$mode eq "func"} {
   # resets and test
   set_port_budget $clk_outside 3.4 [get_ports [concat rst_n test_mode scan_en $clk_scan_ports]]
   set_port_budget $pclk_outside 3.4 [get_ports [concat presetn $pclk_scan_ports]]
+
+  # scan_en also reaches the pclk chain, whose hold the flow repairs from this delay
+  if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$pclk_outside -max 3.4 -add_delay [get_ports scan_en]
+    set_input_delay {*}$pclk_outside -min 0.0 -add_delay [get_ports scan_en]
+  }
 } else {
   set_port_budget $clk_outside 10.0 [get_ports [concat {prg_in_* rd_out_* lvl_out_* bin_in_* pt_in[*] pt_out[*]} \
     {rst_n test_mode scan_en} $clk_scan_ports]]

@@ -33,6 +33,7 @@ module cmc_apb (
   logic       reset_pending;
   logic       ready;
   logic       waiting;
+  logic       launch;           // crossing started, request not raised yet
   logic       start;
   logic       local_access;
   logic       crossing;
@@ -78,20 +79,37 @@ module cmc_apb (
 
   assign start = apb_psel & (!apb_penable | reset_pending);
   assign local_access = apb_paddr[11:2] == CLKRST_ADDRESS;
-  assign crossing = start & !local_access & !request;
+  assign crossing = start & !local_access & !request & !launch;
   assign forward = crossing & clk_up;
   assign waiting = !ready & !reset_pending;
   assign acknowledged = waiting & request & acknowledge_sync;
   assign timeout = waiting & (wait_count == TIMEOUT_LAST);
 
   // HELD REQUEST FIELDS
-  // Loaded only while no request is raised and never reset, so a write cut by
+  // Loaded only while no crossing is outstanding and never reset, so a write cut by
   // presetn reaches the clk side whole or not at all.
   always_ff @(posedge pclk) begin
     if (crossing) begin
       request_address <= apb_paddr[11:2];
       request_write <= apb_pwrite;
       request_wdata <= apb_pwdata;
+    end
+  end
+
+  // LAUNCH
+  // The request of a new crossing waits for the previous acknowledge to fall.
+  // A time-out does not cancel it, so with clk stopped the crossing stays
+  // outstanding even though its request was never raised, and the request
+  // rises once clk runs again.
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      launch <= 1'b0;
+    end else if (!clk_up) begin
+      launch <= 1'b0;
+    end else if (forward) begin
+      launch <= 1'b1;
+    end else if (!acknowledge_sync) begin
+      launch <= 1'b0;
     end
   end
 
@@ -105,7 +123,7 @@ module cmc_apb (
       request <= 1'b0;
     end else if (request & acknowledge_sync) begin
       request <= 1'b0;
-    end else if (waiting & !acknowledge_sync & !timeout) begin
+    end else if (launch & !acknowledge_sync) begin
       request <= 1'b1;
     end
   end

@@ -33,6 +33,7 @@ module cmc_prg_unpack (
   logic        in_first;
   logic [11:0] in_user;
   logic        in_packet;          // between a first beat and its tlast beat
+  logic        in_space;           // input register free in this cycle
 
   // BIT ACCUMULATOR
   logic [75:0] accumulator;        // stream bits, oldest at bit 0
@@ -76,17 +77,21 @@ module cmc_prg_unpack (
   assign in_packet_next = accept ? !prg_in_tlast : in_packet;
 
   // INPUT PORT
+  // prg_enable gates tready after the register, so clearing CTRL[0] closes
+  // the port on the edge that writes it, before the APB access can complete.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prg_in_tready <= 1'b0;
+      in_space <= 1'b0;
       in_valid <= 1'b0;
       in_packet <= 1'b0;
     end else begin
-      prg_in_tready <= !in_valid_next && (prg_enable || in_packet_next);
+      in_space <= !in_valid_next;
       in_valid <= in_valid_next;
       in_packet <= in_packet_next;
     end
   end
+
+  assign prg_in_tready = in_space && (prg_enable || in_packet);
 
   always_ff @(posedge clk) begin
     if (accept) begin
