@@ -121,9 +121,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
 # limit on an unchanged route.
 export CMC_ECO_REPAIR_MARGIN = 20
 export CMC_ECO_SIZING_MARGIN = $(if $(filter eco2,$(FLOW_VARIANT)),15,10)
-# In signoff_8 the three clock gates behind delaybuf_65_clk (input corner turn, bank 0 row 5 and rows 21)
-# reached their 96 registers 0.1 ns after every other group, for a skew of 0.601 ns at slow. The last
-# round takes that buffer out, and the paths from those registers keep 0.09 ns of hold at fast.
-export CMC_ECO_CLOCK_BYPASS = $(if $(filter eco2,$(FLOW_VARIANT)),delaybuf_65_clk)
+# The last round can take out tree buffers by name. Names are the tree builder's and hold for one netlist
+# only. In signoff_8 to signoff_12 the three clock gates behind delaybuf_65_clk (input corner turn) reached
+# their 96 registers 0.1 ns after every other group, and that buffer was taken out. In the tree of the
+# repaired RTL the same name is a different buffer on the east side, so nothing is bypassed.
+export CMC_ECO_CLOCK_BYPASS =
 export CMC_ECO_SETUP_MARGIN = 0.03
 export CMC_ECO_HOLD_MARGIN = 0.05
