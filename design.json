@@ -44,7 +44,8 @@
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+3",
       "+test=apb",
-      "+test=tables"
+      "+test=tables",
+      "+test=clk_stop"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1579,6 +1579,234 @@ module cmc_tb;
     wait_streams("tables_b");
   endtask
 
+  // CLK STOPPED
+  real clk_rose_ns = 0.0;
+  int  clk_rises_after_ready = 0;         // clk edges since apb_pready last rose
+
+  always @(posedge apb_pready)
+    clk_rises_after_ready = 0;
+
+  always @(posedge clk) begin
+    clk_rose_ns = $realtime;
+    clk_rises_after_ready++;
+  end
+
+  // The clk side needs two edges to see a request fall and drops its acknowledge on the third, so clk
+  // stopped within two edges after pready rises leaves the acknowledge of a completed access high.
+  int timeout_trials_early = 0;
+
+  task automatic timeout_trial(input int index);
+    logic [31:0] rdata;
+    logic error;
+    int cycles;
+    int stop_point;
+    int setup_gap;
+    int refuse_gap;
+    logic writes;
+    string kind;
+    string stop_name;
+    string tag;
+
+    stop_point = index % 3;
+    setup_gap = 1 + (index / 3) % 3;
+    refuse_gap = (index + index / 3) % 3;
+    writes = index >= 9;
+    kind = "read";
+    if (writes)
+      kind = "write";
+    stop_name = "at pready";
+    if (stop_point == 1)
+      stop_name = "at completion";
+    else if (stop_point == 2)
+      stop_name = "4 ns after completion";
+    tag = $sformatf("timeout trial %0d (clk stopped %s, gaps %0d and %0d)", index, stop_name, setup_gap, refuse_gap);
+
+    // completed access, then clk stops at pready, at completion or 4 ns later
+    fork
+      apb_access(1'b0, STATUS, '0, rdata, error, cycles);
+      if (stop_point == 0) begin
+        @(posedge apb_pready);
+        #1.0;
+        clk_run = 1'b0;
+      end
+    join
+    if (stop_point == 2)
+      #4.0;
+    clk_run = 1'b0;
+    if (clk_rises_after_ready <= 2)
+      timeout_trials_early++;
+    if (error || rdata !== {29'h0, map_tag, 2'b00})
+      fail($sformatf("%s: STATUS before the stop gave pslverr %0d data %08h", tag, error, rdata));
+
+    // timed-out access
+    repeat (setup_gap - 1)
+      @(posedge pclk);
+    if (writes)
+      apb_access(1'b1, bm_address(2, 3), 32'h15, rdata, error, cycles);
+    else
+      apb_access(1'b0, STATUS, '0, rdata, error, cycles);
+    if (!error || cycles < 64 || cycles > 66)
+      fail($sformatf("%s: access with clk stopped ended after %0d pclk edges with pslverr %0d", tag, cycles,
+                     error));
+
+    // refused at once
+    repeat (refuse_gap)
+      @(posedge pclk);
+    if (writes)
+      apb_access(1'b1, bm_address(4, 4), 32'h1A, rdata, error, cycles);
+    else
+      apb_access(1'b0, CTRL, '0, rdata, error, cycles);
+    if (!error || cycles != 2)
+      fail($sformatf("%s: %s behind a timed-out request: pslverr %0d after %0d pclk edges", tag, kind, error,
+                     cycles));
+
+    // recovery
+    clk_run = 1'b1;
+    repeat (20)
+      @(posedge pclk);
+    apb_expect(CTRL, 32'h3, $sformatf("%s: CTRL after clk restarted", tag));
+    if (writes) begin
+      apb_read(bm_address(2, 3), rdata);
+      if (rdata !== bm_default(2, 3) && rdata !== 32'h15)
+        fail($sformatf("%s: timed-out write left %08h", tag, rdata));
+      apb_expect(bm_address(4, 4), bm_default(4, 4), $sformatf("%s: write refused behind a timed-out request", tag));
+      apb_write(bm_address(2, 3), bm_default(2, 3));
+      apb_expect(bm_address(2, 3), bm_default(2, 3), $sformatf("%s: write after clk restarted", tag));
+    end
+  endtask
+
+  // Waits for the pclk edge before one that falls 0.5 to 1.5 ns after a clk edge. An access started there
+  // crosses at the same phase every time, so its write lands on the same clk edge after psel rises.
+  task automatic align_pclk();
+    real phase;
+    do begin
+      @(posedge pclk);
+      phase = $realtime + 20.0 - clk_rose_ns;
+      while (phase >= period_ns)
+        phase -= period_ns;
+    end while (phase < 0.5 || phase >= 1.5);
+  endtask
+
+  // A first beat is offered on clk edge k after psel of a write that clears the path's enable, and clk
+  // stops before edge k + 1. Once the write has completed the beat must wait for the enable.
+  task automatic close_trial(input logic read_path, input int k, output logic write_done);
+    logic [31:0] rdata;
+    logic error;
+    int cycles;
+    int held_end;
+    int queued_end;
+    int held_index;
+    logic ready;
+    string path_name;
+    string tag;
+
+    path_name = "program";
+    if (read_path)
+      path_name = "read";
+    tag = $sformatf("%s path, clk stopped after edge %0d of the CTRL write", path_name, k);
+
+    // first beat queued and held back
+    if (read_path) begin
+      held_end = bin_end;
+      load_streams("reset_after", 0, 1, 1'b1);
+      queued_end = bin_end;
+      bin_end = held_end;
+    end else begin
+      held_end = prg_end;
+      load_streams("lengths", 1, 0, 1'b1);
+      queued_end = prg_end;
+      prg_end = held_end;
+    end
+
+    align_pclk();
+    write_done = 1'b0;
+    fork
+      apb_access(1'b1, CTRL, read_path ? 32'h1 : 32'h2, rdata, error, cycles);
+      begin
+        wait (apb_psel);
+        for (int edge_number = 1; edge_number <= k; edge_number++) begin
+          @(posedge clk);
+          #1.0;
+          if (edge_number == k - 1) begin
+            if (read_path)
+              bin_end = queued_end;
+            else
+              prg_end = queued_end;
+          end
+        end
+        clk_run = 1'b0;
+        for (int i = 0; i < 6 && apb_active; i++) begin
+          @(posedge pclk);
+          #1.0;
+        end
+        if (!apb_active) begin
+          write_done = 1'b1;
+          ready = read_path ? bin_in_tready : prg_in_tready;
+          if (ready)
+            fail($sformatf("%s: tready is 1 when the write completes", tag));
+        end
+        clk_run = 1'b1;
+      end
+    join
+    if (error)
+      fail($sformatf("%s: write completed with pslverr", tag));
+
+    // the beat waits while the enable is 0
+    if (write_done) begin
+      held_index = read_path ? bin_index : prg_index;
+      for (int i = 0; i < 20; i++) begin
+        @(posedge clk);
+        #1.0;
+        if (read_path ? bin_index != held_index : prg_index != held_index) begin
+          fail($sformatf("%s: first beat accepted %0d clk edges after the restart", tag, i + 1));
+          break;
+        end
+      end
+    end
+
+    apb_write(CTRL, 32'h3);
+    wait_streams(tag);
+  endtask
+
+  task automatic test_clk_stop();
+    logic write_done;
+    int first_done;
+    int last_open;
+    string path_name;
+
+    power_up(200.0);
+    apb_write(CTRL, 32'h3);
+
+    // stopped after a completed access
+    for (int i = 0; i < 12; i++)
+      timeout_trial(i);
+    $display("%0d of 12 timeout trials stopped clk within two clk edges after pready rose", timeout_trials_early);
+    if (timeout_trials_early == 0)
+      fail("bench: no timeout trial stopped clk before the acknowledge could fall");
+
+    // stopped on the edge that clears an enable
+    for (int path = 0; path < 2; path++) begin
+      path_name = "program";
+      if (path == 1)
+        path_name = "read";
+      first_done = 0;
+      last_open = 0;
+      for (int k = 5; k <= 12; k++) begin
+        close_trial(path == 1, k, write_done);
+        if (write_done && first_done == 0)
+          first_done = k;
+        if (!write_done)
+          last_open = k;
+      end
+      if (first_done == 0 || last_open != first_done - 1)
+        fail($sformatf("bench: %s path sweep found no single edge for the CTRL write (first done %0d, last open %0d)",
+                       path_name, first_done, last_open));
+      else
+        $display("%s path: CTRL write done on clk edge %0d after psel rose", path_name, first_done);
+    end
+    apb_expect(ERROR, 32'h0, "ERROR after the clk stop trials");
+  endtask
+
   // MAIN
   real watchdog_ns = 1.0e6;
 
@@ -1616,6 +1844,7 @@ module cmc_tb;
       "reset_min": test_reset_min();
       "apb": test_apb();
       "tables": test_tables();
+      "clk_stop": test_clk_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (4)
