@@ -115,7 +115,8 @@ Stream ports
 
 All AXI4-Stream rules hold: a beat moves when ``tvalid`` and ``tready`` are
 both 1, and an output holds ``tvalid`` and its data until the beat moves.
-``prg_in_tready`` is 0 while ``CTRL[0]`` is 0 between packets. Clearing
+``prg_in_tready`` is 0 while ``CTRL[0]`` is 0 between packets, from the
+``clk`` edge that writes the 0, before the write completes. Clearing
 ``CTRL[0]`` in mid-packet lets the packet finish.
 
 Frames
@@ -264,7 +265,8 @@ Stream ports
      - out
      - channel of the bin packet
 
-``bin_in_tready`` is 0 while ``CTRL[1]`` is 0 between packets.
+``bin_in_tready`` is 0 while ``CTRL[1]`` is 0 between packets, from the
+``clk`` edge that writes the 0.
 
 Detector
 ~~~~~~~~
@@ -382,9 +384,11 @@ An access completes with ``apb_pslverr`` and has no effect when:
 
 - the ``clk`` domain is in reset (``CLKRST[1]`` is 0), at once;
 - no acknowledge arrives within 64 ``pclk`` cycles of the setup phase (the
-  ``clk`` domain is stopped). The request stays raised until it is
-  acknowledged, and the late acknowledge is discarded. A timed-out write may
-  still take effect once ``clk`` runs again;
+  ``clk`` domain is stopped). The access stays outstanding until its
+  request has been raised and acknowledged, even where the acknowledge of
+  the access before it had not yet fallen, and the late acknowledge is
+  discarded. A timed-out write may still take effect once ``clk`` runs
+  again;
 - it starts while a timed-out request is still outstanding, at once;
 - it writes ``BM`` or ``P`` while a read packet is in the path, from its first
   accepted beat to its last output word.
