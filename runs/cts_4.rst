@@ -23,3 +23,9 @@ Neither path is timed by sign-off in that form, and repairing them would only ad
 changed again: ``test_mode`` stays under case analysis everywhere, and in the flow alone ``scan_en`` is
 free for its buffer tree and the shift holds, with its setup cut by ``set_false_path -setup``. The run was
 stopped during the global route and the flow restarted from synthesis.
+
+The reason given for the ``scan_en`` path above was not true of sign-off until release 1.3. Through
+release 1.2 the SDC held ``scan_en`` at 1 by case analysis in shift mode as well, so no mode timed setup or
+hold from it and the shift-mode delays on the port acted on a constant. From run signoff_13 on, shift mode
+leaves ``scan_en`` free, and its SE and clock-gate pins are timed against both clocks at 40 ns with 10 ns
+outside.
