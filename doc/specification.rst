@@ -156,7 +156,10 @@ corner (1.08 V, 125 C).
   true.
 - Port paths are registered next to their pins. The west budget (3.4 ns
   outside) leaves about 4.5 ns inside, the east one (4.25 ns) about 3.7 ns
-  more, and the APB 10 ns of 20.
+  more, and the APB 10 ns of 20. ``prg_in_tready`` and ``bin_in_tready`` are
+  the exceptions: each is a register ANDed with its ``CTRL`` enable or the
+  in-packet flag, so that a write that clears the enable closes the port on
+  the edge that performs it, before the APB access completes.
 - The pass-through leg between its two stages crosses the block in one cycle,
   about 1.7 mm of buffered wire.
 

@@ -122,13 +122,14 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
 export CMC_ECO_REPAIR_MARGIN = 20
 export CMC_ECO_SIZING_MARGIN = $(if $(filter eco2,$(FLOW_VARIANT)),15,10)
 # The last round takes out tree buffers by name, and the names hold for one netlist only. In the tree of
-# signoff_13 the class-map driver and capture registers of pairs 0 and 1 arrive last at slow (3.52 to 3.55
-# ns, against 2.94 for the earliest), for a skew of 0.609 ns. delaybuf_91_clk pads both gates of pair 1,
-# and the second stage of a repeater pair feeds the eastern half below the capture and driver gates of pair
-# 0. Taking out these three moves about 170 registers some 0.1 ns earlier at slow. Before the ECO the paths
-# from them had 0.15 ns of hold at fast or more, but for pair 1's own scan segment, whose ends move together.
-# Through signoff_12 the bypass was delaybuf_65_clk, a buffer of the old netlist.
+# signoff_13 the class-map registers of pairs 0 and 1 arrive last at slow, 3.56 to 3.58 ns after the first
+# round against 2.94 for the earliest, for a skew of 0.638 ns. delaybuf_91_clk pads both gates of pair 1.
+# Pair 0's gates hang 430 um from their leaf, and each of the two halves below each gate passes a repeater
+# pair. A trial round with delaybuf_91_clk and the eastern repeaters gained 0.16 ns on pair 1's gates and
+# 0.07 ns on those halves, but the longer leaf net made pair 0's gates 26 ps later, so the western repeaters
+# are taken out too. Through signoff_12 the bypass was delaybuf_65_clk, a buffer of the old netlist.
 export CMC_ECO_CLOCK_BYPASS = $(if $(filter eco2,$(FLOW_VARIANT)),delaybuf_91_clk \
-	{clkbuf_1_1_1_u_classmap.gen_pair\[0\].capture_clk} {clkbuf_1_1_1_u_classmap.gen_pair\[0\].driver_clk})
+	{clkbuf_1_0_1_u_classmap.gen_pair\[0\].capture_clk} {clkbuf_1_1_1_u_classmap.gen_pair\[0\].capture_clk} \
+	{clkbuf_1_0_1_u_classmap.gen_pair\[0\].driver_clk} {clkbuf_1_1_1_u_classmap.gen_pair\[0\].driver_clk})
 export CMC_ECO_SETUP_MARGIN = 0.03
 export CMC_ECO_HOLD_MARGIN = 0.05
