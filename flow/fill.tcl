@@ -10,14 +10,27 @@ source [file join [file dirname [file normalize [info script]]] decap.tcl]
 # Sign-off's extraction leaves floating fill out. With every fill shape tied to ground, setup at slow lost
 # up to 0.58 ns, so the nets of every path within 0.8 ns of failing at slow keep fill further away.
 read_spef -corner slow $::env(CMC_SLOW_SPEF)
-set critical {}
+# The pins are taken from every path before any net is looked up, since a lookup can start a new search
+# that frees the paths still to be read.
+set critical_pins {}
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $::env(CMC_FILL_CRITICAL_SLACK)] {
   foreach point [get_property $path points] {
-    set net [get_nets -quiet -of_objects [get_property $point pin]]
-    if {$net ne ""} {
-      dict set critical [sta::sta_to_db_net $net] 1
-    }
+    lappend critical_pins [get_property $point pin]
+  }
+}
+# The timer can give a port without its net (bin_in_tvalid in signoff_13), so a port's net is taken
+# from the block terminal.
+set critical {}
+foreach pin $critical_pins {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && $net ne "NULL"} {
+    dict set critical [sta::sta_to_db_net $net] 1
+    continue
+  }
+  set bterm [$block findBTerm [get_full_name $pin]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    dict set critical [$bterm getNet] 1
   }
 }
 utl::info FLW 942 "[dict size $critical] nets within $::env(CMC_FILL_CRITICAL_SLACK) ns of failing at slow"
