@@ -131,5 +131,11 @@ export CMC_ECO_SIZING_MARGIN = $(if $(filter eco2,$(FLOW_VARIANT)),15,10)
 export CMC_ECO_CLOCK_BYPASS = $(if $(filter eco2,$(FLOW_VARIANT)),delaybuf_91_clk \
 	{clkbuf_1_0_1_u_classmap.gen_pair\[0\].capture_clk} {clkbuf_1_1_1_u_classmap.gen_pair\[0\].capture_clk} \
 	{clkbuf_1_0_1_u_classmap.gen_pair\[0\].driver_clk} {clkbuf_1_1_1_u_classmap.gen_pair\[0\].driver_clk})
+# In signoff_13 the tree builder hung u_ct_in.port_in_packet straight on clknet_5_23_0_clk_regs, a net
+# that runs 1,200 um north to two leaves, and its clock pin saw a 184 ps edge at typical against sign-off's
+# 150 ps. The last round moves it to clknet_leaf_148_clk_regs, a leaf of the same net 130 um away with
+# three sinks.
+export CMC_ECO_CLOCK_MOVE = $(if $(filter eco2,$(FLOW_VARIANT)),{u_ct_in.port_in_packet$$_DFFE_PN0P_} \
+	clknet_leaf_148_clk_regs)
 export CMC_ECO_SETUP_MARGIN = 0.03
 export CMC_ECO_HOLD_MARGIN = 0.05

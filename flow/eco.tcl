@@ -160,6 +160,23 @@ foreach name $::env(CMC_ECO_CLOCK_BYPASS) {
   utl::info FLW 935 "$name bypassed: its sinks hang on [$input getName]"
 }
 
+# CLOCK SINK MOVES
+# CMC_ECO_CLOCK_MOVE pairs a register with a clock net of the same tree, and the register's clock pin
+# moves to that net. A register that the tree builder hung on a long upper-level net gets its clock edge
+# from a nearby leaf instead.
+foreach {name net_name} $::env(CMC_ECO_CLOCK_MOVE) {
+  set inst [$block findInst $name]
+  set net [$block findNet $net_name]
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    utl::error FLW 936 "clock move of $name to $net_name: not in the database"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  utl::info FLW 937 "$name: clock moved from [$old_net getName] to [$net getName]"
+}
+
 # DRIVER SIZING
 # repair_design judges a net by its own wire estimate, which misses the routed detours around the SRAMs
 # (1,400 um of wire for 430 um between the pins), and sizes the buffers that it adds on wire-load models.
