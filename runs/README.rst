@@ -309,6 +309,14 @@ hold figure the worst over all corners.
      - 0
      - 0
      - 1,369,221
+   * - `signoff_13 <signoff_13.rst>`_
+     - release 1.3 candidate with the repaired APB crossing and ``scan_en`` timed in shift: make signoff from a clean clone of ``90cfaf2``, stopped and gone on by hand three times (clock bypass list, fill-stage fix, clock move); its first sign-off failed clocks on one pin (184 ps at typical against 150), and the sign-off of the repaired build was running when this row was written
+     - +0.157
+     - 0.000
+     - +0.046
+     - 0
+     - n/a
+     - 1,353,775
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The routed block of release 1.0 (signoff_10) is in runs/routed.png (``make routed-image``). The picture

@@ -1,0 +1,133 @@
+Release 1.3
+===========
+
+Release 1.3 repairs two faults of the APB crossing and times ``scan_en`` in scan shift. It is one
+``make signoff`` on a fresh clone of commit ``90cfaf2`` beside the project checkout, with an empty
+``build/``, at the flow's pinned thread counts, started at 03:09 UTC on 2026-12-26. The clone was moved
+forward while the build ran, each time before the stage that reads the change, and three times the
+build was stopped and went on by hand from its saved stages with ``make eco-round ECO_VARIANT=eco2``,
+``make eco-install ECO_VARIANT=eco2``, ``make fill`` and ``make signoff-checks
+SIGNOFF_ARGS="--record"``:
+
+- At 05:25, after a trial of the last ECO round whose clock bypass list left the skew at 0.662 ns (Clock
+  skew). The round ran again at ``778ffbd`` with a longer list.
+- At 05:59 the fill stage stopped in its critical-net step (``invalid command name "NULL"``): the timer
+  gave the input port ``bin_in_tvalid``, which lies on a path within 0.8 ns of failing for the first
+  time, without its net. From ``098fc1a`` a port's net is taken from its block terminal, and the fill
+  stage ran again.
+- At 07:05 the first sign-off run had failed ``clocks`` on one clock pin and was stopped in its DRC
+  (Clock pin slew). From ``964db97`` the last ECO round moves that register to a nearby leaf, and the
+  last round, the fill stage and the sign-off checks ran again.
+
+Of the files that the build reads, only flow/config.mk (``CMC_ECO_CLOCK_BYPASS`` and
+``CMC_ECO_CLOCK_MOVE``), flow/eco.tcl and flow/fill.tcl differ between ``90cfaf2`` and ``964db97``, each
+read only by stages that ran after the change, so ``make signoff`` at ``964db97`` runs the same steps on
+the same inputs.
+
+Repair
+------
+
+- ``cmc_apb``: a crossing whose request waits for the previous acknowledge to fall now stays
+  outstanding through a time-out (the new ``launch`` flop). Before, a time-out with ``clk`` stopped in
+  the two cycles after a completed access left nothing outstanding, and every later access started a
+  handshake of its own and timed out again after 66 ``pclk`` edges, instead of ending with
+  ``apb_pslverr`` at once. The request now rises once the acknowledge falls, when ``clk`` runs again.
+- ``cmc_prg_unpack``: ``prg_in_tready`` is its registered part ANDed with ``CTRL[0]`` or the
+  in-packet flag, like ``bin_in_tready``. Before, it was registered from ``CTRL[0]`` and followed a
+  write one ``clk`` cycle after the acknowledge, so a write that cleared ``CTRL[0]`` could complete with
+  ``clk`` stopped in that cycle and the next beat was still accepted.
+- No other register of ``cmc_csr`` reaches a port later than its acknowledge. ``CTRL[1]`` gates
+  ``bin_in_tready`` directly, the BM and P tables are read combinationally by the lanes and are refused
+  while a read packet is in the path, and ``ERROR``, the counters and ``CLKRST`` drive no port.
+- ``flow/cmc.sdc``: sign-off's shift mode leaves ``scan_en`` free, so its SE and clock-gate pins are
+  timed against both clocks with 10 ns outside. Before, case analysis held it at 1 there, and no mode
+  timed it. The flow also gives ``scan_en`` a ``pclk`` input delay, so that hold repair covers the
+  ``pclk`` chain.
+
+The bench run ``clk_stop`` tests both faults from the ports. It stops ``clk`` at three points right
+after a completed access, with gaps of 0 to 3 ``pclk`` cycles before the timed-out and the refused
+access (12 trials), and it stops ``clk`` after each of ``clk`` edges 5 to 12 of a write that clears
+``CTRL[0]`` or ``CTRL[1]``, with the first beat of a packet offered on that edge. On the RTL of release
+1.2 (``20977c7``) with this bench the run fails and every other run passes::
+
+    FAIL  bench        15 of 16 items passed, 30 s
+    BENCH FAIL timeout trial 0 (clk stopped at pready, gaps 1 and 0): read behind a timed-out request: pslverr 1 after 66 pclk edges (at 3277.300 ns)
+    BENCH FAIL program path, clk stopped after edge 8 of the CTRL write: tready is 1 when the write completes (at 46138.300 ns)
+    BENCH FAIL program path, clk stopped after edge 8 of the CTRL write: first beat accepted 1 clk edges after the restart (at 46142.220 ns)
+    BENCH FAIL 10 checks failed
+
+Seven of the 12 time-out trials fail there, and the read path passes, as it should. With the repair
+all 16 bench items pass.
+
+Clock skew
+----------
+
+The repaired netlist gave the tree builder a different tree, and the ``clk`` skew at slow, which the
+specification bounds to 0.6 ns, came out over it. The latest registers are the class-map driver and
+capture registers of pairs 0 and 1, about 200 of them behind the four clock gates of those pairs. The
+leaf ``clkbuf_leaf_33_clk`` near pair 1 drives pair 0's two gates 430 um to the north, which see a slow
+edge, and pair 1's two gates through ``delaybuf_91_clk``. Below each gate a balanced tree of five buffer
+levels takes about 0.69 ns. Arrivals are the latest rising edge at each of the 11,143 register clock
+pins, on sign-off's extraction of each database at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - Latest group
+   * - final, before the ECO
+     - 2.940
+     - 3.549
+     - 0.609
+     - pair 1 driver, pair 0 capture
+   * - after the first ECO round
+     - 2.945
+     - 3.583
+     - 0.638
+     - pair 0 capture and driver
+   * - trial last round: ``delaybuf_91_clk`` and the eastern repeater under each pair 0 gate taken out
+     - 2.944
+     - 3.606
+     - 0.662
+     - pair 0 capture and driver, western halves
+   * - last round: ``delaybuf_91_clk`` and both repeaters under each pair 0 gate taken out
+     - 2.945
+     - 3.516
+     - 0.571
+     - bank 0 row 12 of the input corner turn, BM table entries
+
+The first, third and fourth rows are ``make check-final`` on those databases. The second comes from an
+OpenSTA session with the same arrival measure, and so does the trace of the latest registers'
+clock paths. The first round moved pair 0 later by about 35 ps. In the trial, bypassing
+``delaybuf_91_clk`` took 161 ps off pair 1's gates, but the rerouted leaf net made pair 0's gates 26 ps
+later, and the western halves under them, which kept their repeaters, then set the latest arrival. The
+eastern halves gained 70 ps. The last round takes out the repeaters of both halves under both pair 0
+gates as well. At fast the skew is 0.319 ns (bound 0.45 ns). On the last round's database, with the
+flow's constraints, the paths from the moved registers kept at least 0.116 ns of hold at fast, the least
+of them into the inputs of SRAMs 2 and 3.
+
+Clock pin slew
+--------------
+
+The first sign-off run on this build (06:43 to 07:05) passed every check that had ended but one::
+
+    PASS  slack        42 of 42 items passed, 249 s
+    FAIL  clocks       14 of 16 items passed, 484 s
+            fail slew/func/typ_1p20V_25C: 183.8 ps (at most 150), u_ct_in.port_in_packet$_DFFE_PN0P_/CLK; 1 of 11194 pins over
+            fail slew/shift/typ_1p20V_25C: 183.8 ps (at most 150), u_ct_in.port_in_packet$_DFFE_PN0P_/CLK; 1 of 11194 pins over
+    PASS  gatesim      24 of 24 items passed, 666 s
+
+The tree builder hung ``u_ct_in.port_in_packet`` straight on ``clknet_5_23_0_clk_regs``, an upper-level
+net whose buffer at (2126, 457) also drives two leaves 1,150 um to the north, and the register's clock
+pin sees that net's slow edge. The last ECO round now moves named registers to a nearby leaf of the same
+tree (``CMC_ECO_CLOCK_MOVE`` in flow/eco.tcl), and this one goes to ``clknet_leaf_148_clk_regs``, 130 um
+away with three sinks, whose buffer is itself a sink of the long net. The register then reaches the
+leaf arrival of its neighbours. The run was stopped during its DRC, LVS and drop analysis, so those and
+the project's checks ran only on the repaired build.
+
+That first run read setup +0.157 ns at slow (``u_classmap.central[11]``) and hold +0.046 ns at fast in
+both modes, and in shift mode ``scan_en`` was timed at all 11,438 scan-enable pins of the flops and clock
+gates, with at least 13.53 ns of setup at slow and 0.574 ns of hold at fast.
