@@ -24,6 +24,58 @@ Of the files that the build reads, only flow/config.mk (``CMC_ECO_CLOCK_BYPASS``
 read only by stages that ran after the change, so ``make signoff`` at ``964db97`` runs the same steps on
 the same inputs.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start (UTC)
+     - Minutes
+   * - synthesis, floorplan
+     - 03:09
+     - 2.5
+   * - global placement, resizing, detailed placement
+     - 03:12
+     - 8.8
+   * - clock tree
+     - 03:20
+     - 4.0
+   * - global route
+     - 03:24
+     - 8.7
+   * - detailed route, antenna repair, fill cells
+     - 03:33
+     - 34.5
+   * - final report and GDS
+     - 04:08
+     - 8.2
+   * - ECO round ``eco`` with its extraction and final stage
+     - 04:16
+     - 38.5
+   * - trial of round ``eco2`` (three bypassed buffers) with its extraction and final stage
+     - 04:54
+     - 26
+   * - round ``eco2`` (five bypassed buffers) and its final stage
+     - 05:26
+     - 15.6
+   * - fill stage, stopped in its critical-net step
+     - 05:41
+     - 18.2
+   * - fill stage
+     - 06:10
+     - 32.7
+   * - first sign-off, stopped in its DRC
+     - 06:43
+     - 22
+   * - round ``eco2`` (five bypassed buffers, one clock move) and its final stage
+     - 07:07
+     - 17.6
+   * - fill stage
+     - 07:24
+     - 29.9
+   * - sign-off with density, and the project's checks
+     - 07:54
+     - @@SIGNOFF_MIN@@
+
 Repair
 ------
 
@@ -124,9 +176,18 @@ The tree builder hung ``u_ct_in.port_in_packet`` straight on ``clknet_5_23_0_clk
 net whose buffer at (2126, 457) also drives two leaves 1,150 um to the north, and the register's clock
 pin sees that net's slow edge. The last ECO round now moves named registers to a nearby leaf of the same
 tree (``CMC_ECO_CLOCK_MOVE`` in flow/eco.tcl), and this one goes to ``clknet_leaf_148_clk_regs``, 130 um
-away with three sinks, whose buffer is itself a sink of the long net. The register then reaches the
-leaf arrival of its neighbours. The run was stopped during its DRC, LVS and drop analysis, so those and
-the project's checks ran only on the repaired build.
+away with three sinks, whose buffer is itself a sink of the long net. The run was stopped during its DRC, LVS and drop analysis, so those and the project's checks ran only
+on the repaired build.
+
+The move mended the slew: the repaired build passes ``clocks`` (16 of 16), and the register's clock
+reaches it at 3.226 ns at slow with a 49 ps edge. But with one sink fewer the long net was routed again,
+and its far leaf ``clkbuf_leaf_101_clk_regs`` now reaches ``u_classmap.gen_pair[2].driver_menable[0]``
+and ``[1]`` at 3.561 ns, later than every register of the five-buffer trial (3.516 ns at most). The clk
+skew at slow is therefore 0.619 ns, 19 ps over the specification's bound, and ``make check-final`` fails
+on it (below). Moving one register to a leaf does not mend a long upper-level net. The net wants a
+driver of its own for the two far leaves, placed between them and ``clkbuf_5_23_0_clk_regs``, which
+the ECO cannot yet do; that is the next change, and it needs another last round, fill stage and
+sign-off, which did not fit in this session.
 
 That first run read setup +0.157 ns at slow (``u_classmap.central[11]``) and hold +0.046 ns at fast in
 both modes, and in shift mode ``scan_en`` was timed at all 11,438 scan-enable pins of the flops and clock
