@@ -74,7 +74,7 @@ the same inputs.
      - 29.9
    * - sign-off with density, and the project's checks
      - 07:54
-     - @@SIGNOFF_MIN@@
+     - running when this table was written
 
 Repair
 ------
