@@ -6,7 +6,7 @@ by reviewers who had no part in it. Each finding below has its failing case,
 its severity, the fix now in the specification, and the test or run that covers
 it. A second reading of the plan added the cases C1 to C4. The status column
 says whether that test or run exists and passes on the design as it stands
-(bench and layout at run signoff_7, and H1 to H3 at run signoff_12).
+(bench and layout at run signoff_7, and H1 to H3 at run signoff_13).
 
 .. list-table::
    :header-rows: 1
@@ -161,9 +161,10 @@ says whether that test or run exists and passes on the design as it stands
        shape in the block.
      - runs fill_1 and signoff_11 (density on the filled GDS, LVS with the
        fill, ``make fill-bound`` for timing with the fill tied to ``VSS``);
-       runs decap_1 and signoff_12 (Activ, density and LVS with the decap
-       cells, in a release built from a clean clone)
-     - open (TopMetal2 as a 'tool:' row; every other density rule passes)
+       runs decap_1, signoff_12 and signoff_13 (Activ, density and LVS with
+       the decap cells, in a release built from a clean clone)
+     - open (TopMetal2 as a 'tool:' row; in signoff_13 also one Metal2
+       window at 24.93%)
    * - H2
      - The GDS of release 1.0 had never been through the kit's extra DRC
        rules, so a marker in the two tiles that an earlier trial left
@@ -175,7 +176,7 @@ says whether that test or run exists and passes on the design as it stands
      - run drc_extra_4 (all six tiles, the main rules and density ended in
        2 h 19 min on a GDS with release 1.2's layout, no marker; only the
        TopMetal2 row of H1 fails)
-     - passes
+     - passes for release 1.2; not run on release 1.3, whose layout is new
    * - H3
      - ``bin_in_tready`` is combinational from several registers, and its one
        Liberty clock-to-output, from the latest path, was read by the chip's
@@ -187,6 +188,6 @@ says whether that test or run exists and passes on the design as it stands
        derated timing of every port (earliest clock-to-output in the min
        view, latest in the max view), and a view check over every port.
      - ``make handoff`` (view check and its failing demonstration), runs
-       signoff_11 and signoff_12
+       signoff_11, signoff_12 and signoff_13
      - passes
 

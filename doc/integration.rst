@@ -7,14 +7,13 @@ the east, and the buffer manager's 128-bit bus passes through it from north to s
 do is given in the interface note (Interface of Archivolt-CMC), and the floorplan, clocking and timing
 budget in the specification (Archivolt-CMC specification).
 
-The block is release 1.2 (commit ``ec2913e``, tag ``v1.2``), built by run signoff_12, one ``make
-signoff`` from a clean clone. It ended in SIGNOFF OPEN, because the kit's global TopMetal2 density
-stays below its minimum on a layer that is the chip's (Metal fill). Release 1.2 adds decap cells in
-the rows to release 1.1 (commit ``7d27f8c``, run signoff_11), which brings Activ from 30.2% to 38.95%.
-Up to the last ECO round, signoff_12 rebuilt the database of release 1.1 exactly, and release 1.1 that
-of release 1.0 (run signoff_10) up to the metal fill, so every figure of sign-off and of the project's
-checks that these notes quote from signoff_10 or signoff_11 came out the same in signoff_12, power,
-static drop and the current check excepted, which the decap cells change. Positions are in um from
+The block described here is the candidate for release 1.3, built by run signoff_13 from a clean clone
+with the flow of commit ``964db97``. It is not tagged, because sign-off fails one Metal2 density window
+(Metal fill) and the clock skew at slow is 19 ps over the specification's bound (Clocks). The last tagged
+release is 1.2 (``v1.2``). The candidate repairs two faults of the APB crossing that show only with
+``clk`` stopped (Interface of Archivolt-CMC, Configuration and Program path), and times ``scan_en`` in
+scan shift (Test). The RTL change gave a new netlist and layout, so every figure below is from
+signoff_13 unless it names another run. Positions are in um from
 the south-west corner of the die, and a pin position is the centre of its shape.
 
 Pins
@@ -63,21 +62,24 @@ Port       Pin (west edge)  Functional mode                  Scan shift
 ``pclk``   y 825.30         20 ns, asynchronous to ``clk``   40 ns, in phase with ``clk``
 =========  ===============  ===============================  ============================
 
-Each clock port has one load, an ``sg13g2_buf_16`` of the block's own tree (signoff_10). The
+Each clock port has one load, an ``sg13g2_buf_16`` of the block's own tree. The
 constraints use 0.25 ns of setup and 50 ps of hold uncertainty, with 5% derates on cells and nets.
 Every signal between the two clocks is synchronized inside the block, so the chip need not relate them
 in functional mode.
 
 The insertion delay below is the latest arrival of the rising edge at each register clock pin of
-``clk`` (11,143 registers, the SRAM clock pins left out) on the final database of run signoff_10. The
-last column is sign-off's mean arrival at the registers, the reference of the port budgets below.
-Every figure of the table is from signoff_10.
+``clk`` (11,143 registers, the SRAM clock pins left out) on the final database, from ``make
+check-final``. The last column is sign-off's mean arrival at the registers, the reference of the port
+budgets below. The skew at slow is 0.619 ns, over the specification's 0.6 ns: the two registers of
+``u_classmap.gen_pair[2].driver_menable`` sit on a leaf at the far end of a 1,200 um upper-level net and
+arrive last (runs/signoff_13.rst). Only the spread inside the block is affected, and the port registers
+stay within sign-off's bound of the mean (Port budgets).
 
 ====================  =========================  ============  =======================================
 Corner                ``clk`` register arrivals  ``clk`` skew  Sign-off mean arrival, ``clk``, ``pclk``
 ====================  =========================  ============  =======================================
-slow, 1.08 V, 125 C   3.198 to 3.713 ns          0.514 ns      3.295 ns, 0.399 ns
-fast, 1.32 V, -40 C   1.413 to 1.641 ns          0.228 ns      1.465 ns, 0.164 ns
+slow, 1.08 V, 125 C   2.942 to 3.561 ns          0.619 ns      3.052 ns, 0.417 ns
+fast, 1.32 V, -40 C   1.295 to 1.657 ns          0.362 ns      1.344 ns, 0.170 ns
 ====================  =========================  ============  =======================================
 
 Port budgets
@@ -88,8 +90,9 @@ clock at the block's registers, and not from the clock pin, so the chip balances
 partner register against that mean arrival. An input must be stable at the pin at most the budget after
 that edge and must not change before it (``-min 0``). An output is stable at the pin from the budget
 before the next edge and does not change before that edge. The registers on port paths lie within
-0.233 ns of the mean at slow and 0.113 ns at fast for ``clk``, and within 9 ps for ``pclk``
-(signoff_10).
+0.280 ns of the mean at slow and 0.181 ns at fast for ``clk``, and within 3 ps for ``pclk``. In scan
+shift, where ``scan_en`` makes every register a port register, the spread is 0.340 ns at slow against
+sign-off's 1.2 ns.
 
 =======================================================  ============  ============
 Ports                                                    Clock         Outside (ns)
@@ -125,7 +128,7 @@ Test
 
 ``test_mode`` and ``scan_en`` are 0 in operation. With ``test_mode`` at 1 both reset synchronizers are
 bypassed, so the resets reach the flops directly. With ``scan_en`` at 1 the chains shift and every
-clock gate (``sg13g2_slgcp_1``) is open. Every flop of the block (11,193 in signoff_10) sits on one of
+clock gate (``sg13g2_slgcp_1``) is open. Every flop of the block (11,194 in signoff_13) sits on one of
 16 chains, stitched after placement, so the chain order is the netlist's and not the RTL's. The RTL
 ties ``scan_out`` low, and only the netlist carries the chains.
 
@@ -134,13 +137,16 @@ Chains              Clock     Length (flops)
 ==================  ========  ==============
 0, 7                ``clk``   742
 1 to 6, 8 to 14     ``clk``   743
-15                  ``pclk``  50
+15                  ``pclk``  51
 ==================  ========  ==============
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come from the stitcher's chain report
-of run signoff_10, and ``make scan-shift`` flushed every chain on that run's final netlist with
+of run signoff_13, and ``make scan-shift`` flushed every chain on that run's final netlist with
 ``test_mode`` and ``scan_en`` at 1 and both clocks in phase at 40 ns (25 MHz). The shift mode is signed
-off at that period on both clocks, with 10 ns outside on every port. Capture is not a signed-off mode
+off at that period on both clocks, with 10 ns outside on every port. ``scan_en`` is free in that mode,
+so its transitions are timed at the 11,438 scan-enable pins of the flops and clock gates against both
+clocks. The least setup slack from it is 13.53 ns at slow and the least hold slack 0.572 ns at fast. Through release 1.2 sign-off held ``scan_en`` at 1 there, and they were not timed.
+Capture is not a signed-off mode
 of the block, no pattern set comes with it, and the flush simulation had no delays (run record Scan
 shift through the stitched chains).
 
@@ -163,15 +169,15 @@ join the macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, which are all on the
 
 TopMetal2 belongs to the chip. The block draws nothing on it, and the chip joins the block's supply
 where its own TopMetal2 straps cross the TopMetal1 straps of the same net. Sign-off fed every TopMetal1
-strap along its whole length and found a static drop of 0.118% (1.42 mV) on ``VSS`` and 0.104% on
-``VDD`` (signoff_12), with the worst grid current at 0.396 of the technology LEF's limit, at a Metal1
-pin segment on ``VSS`` (signoff_12, ``make check-current``; 0.135%, 0.110% and 0.267 in signoff_10,
-without the decap cells). The chip's TopMetal2 straps of each net must cross the block at a pitch of at
+strap along its whole length and found a static drop of 0.121% (1.45 mV) on ``VSS`` and 0.152% (1.83
+mV) on ``VDD``, with the worst grid current at 0.453 of the technology LEF's limit, at a Metal1 pin
+segment on ``VSS`` (``make check-current``). The chip's TopMetal2 straps of each net must cross the block at a pitch of at
 most 1,837 um, the length of the TopMetal1 straps, so that each net crosses every strap of its own at
 least once wherever the grid lies. Fed that way, at worst by one row of each net at an end of the
 straps, the block drops at most 1.97% (1.966% on ``VDD`` fed at the north end, with the grid currents
-at 0.461 of their limit, on the database of signoff_10), and 1.03% of the specification's 3% is left
-for the chip's own grid. A finer grid leaves more: with both nets every 200 um the block dropped 0.173%
+at 0.461 of their limit, on the database of signoff_10, with the same grid and an older netlist), and
+1.03% of the specification's 3% is left for the chip's own grid. This feed was not analysed again on the
+candidate. A finer grid leaves more: with both nets every 200 um the block dropped 0.173%
 (run feed_1, on the database of signoff_7). Every crossing carries at most about 2.6 mA, within the
 10 mA of one TopVia2 cut.
 
@@ -192,25 +198,26 @@ Fill shapes are floating, on the kit's fill datatype (22) of each layer.
 Layer      Shapes (um)      Apart (um)   From metal  Density      Kit minimum
 =========  ===============  ===========  ==========  ===========  ===========
 Metal1     2 x 5, 1 x 2, 1  0.6          0.6         41.3%        35%
-Metal2     5 x 2, 2 x 1, 1  0.6          0.6         37.8%        35%
-Metal3     2 x 5, 1 x 2, 1  0.6          0.6         39.4%        35%
-Metal4     5 x 2            0.6          1.0         43.2%        35%
-Metal5     2 x 5            1.2          1.0         39.2%        35%
-TopMetal1  10 x 5           3.0          4.9         35.5%        25%
+Metal2     5 x 2, 2 x 1, 1  0.6          0.6         37.7%        35%
+Metal3     2 x 5, 1 x 2, 1  0.6          0.6         39.3%        35%
+Metal4     5 x 2            0.6          1.0         42.0%        35%
+Metal5     2 x 5            1.2          1.0         38.9%        35%
+TopMetal1  10 x 5           3.0          4.9         35.0%        25%
 TopMetal2  none                                      0%           25%
 =========  ===============  ===========  ==========  ===========  ===========
 
-Densities are sign-off's density check on the GDS of release 1.2 (run signoff_12; run decap_1 had
-the same layout and figures). Release 1.1 (runs fill_1 and signoff_11, which agree) had the same figures
-except Metal1 at 46.4% and Activ at 30.2%, because there the rows held fill cells and Metal1 fill
-covered them. Every 800 um window passes the kit's local minimum of 25% on Metal1
-to Metal5.
+Densities are sign-off's density check on the candidate's GDS. Every 800 um window passes the kit's
+local minimum of 25% on Metal1 to Metal5 but one: Metal2 covers 24.93% of the window from (800, 400) to
+(1600, 1200), 474 um2 short, because fill keeps clear of the many critical nets in the centre of the
+block. Sign-off fails on that window (M2Fil.h), and the chip cannot make up for it, since no chip fill
+enters the outline. It needs a change to the fill stage and a new fill (runs/signoff_13.rst). Releases
+1.1 and 1.2 passed every window.
 
 The rows carry decap cells for Activ. After the last ECO round the fill stage (flow/decap.tcl) fills
 the inside of each run of fill cells with sg13g2_decap_8 and sg13g2_decap_4, one site clear of the
-cells on either side, and routes the block once more: 166,278 and 10,773 of them in release 1.2, 2.19 mm2
+cells on either side, and routes the block once more: 167,817 and 10,446 of them in the candidate, 2.21 mm2
 between them, beside 0.20 mm2 of sg13g2_fill_1 and sg13g2_fill_2. They carry 50% Activ against 24 to 30%
-in the fill cells, and Activ covers 38.95% of the outline (kit: 35 to 55%), GatPoly 27.06%. They tie
+in the fill cells, and Activ covers 38.94% of the outline (kit: 35 to 55%), GatPoly 27.13%. They tie
 only to ``VDD`` and ``VSS``, add decoupling to the grid and no timing arc, and the views and the
 netlist leave them out as they leave out fill cells. LVS compares their pins like every other cell's. Fill keeps its spacing from metal also from the die edge, and
 stays 5 um clear of every signal pin and of the band between the pin and the edge, on the pin's layer
@@ -220,12 +227,11 @@ The chip must know three things about the fill:
 
 - Sign-off's extraction does not see floating fill, so the block's SPEF and Liberty views leave it out.
   With every fill shape tied to ``VSS`` instead, which bounds its coupling from above, the block keeps
-  0.205 ns of setup at slow and 0.024 ns of hold at fast (``make fill-bound``, run decap_1, whose
-  database release 1.2 repeats byte for byte).
+  0.049 ns of setup at slow and 0.046 ns of hold at fast (``make fill-bound``).
   Nets of paths within 0.8 ns of failing keep fill 2 um away on their own layer for that reason.
 - Release 1.1 has no decap cells, and there Activ covers 30.2% of the outline against the kit's
   global minimum of 35%, so with that release the chip's global Activ density must make up for it
-  elsewhere. Release 1.2 closes this with its decap cells (38.95%).
+  elsewhere. Release 1.2 and the candidate close this with their decap cells (38.94% here).
 - TopMetal2 is the chip's layer, and its density over the block comes from the chip's grid and fill.
   Sign-off's density deck still holds the block to the kit's 25% on TopMetal2, which the block must
   not draw, so the item stays open in signoff/pending as a 'tool:' row, and ``make check-final`` checks
@@ -248,16 +254,15 @@ Power
 -----
 
 Sign-off's power over the bench run ``workload`` (33,457 ns with ``clk`` at 8.51 ns and ``pclk`` at
-20 ns, typical corner, 1.20 V, 25 C) was 81.97 mW, about 68 mA from the supply (signoff_12; 81.83 mW
-in signoff_10, without the decap cells' leakage). The table
+20 ns, typical corner, 1.20 V, 25 C) was 81.70 mW, about 68 mA from the supply. The table
 splits it in two ways.
 
 =========  =====  ===================  =====
 Kind       mW     Group                mW
 =========  =====  ===================  =====
-internal   61.48  clock network        37.65
-switching  20.33  registers            33.43
-leakage    0.16   combinational logic  9.43
+internal   61.47  clock network        37.65
+switching  20.07  registers            33.36
+leakage    0.16   combinational logic  9.23
 \                 SRAMs                1.45
 =========  =====  ===================  =====
 
@@ -358,7 +363,7 @@ The tolerance is 5 ps either way. A view is optimistic where it lets the chip pa
 fails, so where its setup, hold or latest clock-to-output is below the block's or its earliest
 clock-to-output is above it. The nominal model's clock-to-output is a table over the total load, and
 besides its interpolation error, which the check bounds from each table, the model lumps the pin's wire
-into one capacitance (3.9 ps at most, at ``scan_out[11]``). The views are exact at 10 fF by
+into one capacitance (5.4 ps at most, at ``scan_out[13]`` at fast). The views are exact at 10 fF by
 construction, so the check on them finds only the rounding.
 
 ======  ========================  ======  ===============  ================
@@ -375,9 +380,10 @@ fast    earliest clock-to-output  452     0.00             0.01
 ======  ========================  ======  ===============  ================
 
 The check passed 53 items and compared 8,616 values, the nominal model's 2,872 among them (``make
-handoff`` on the database of signoff_10, build/handoff/check_views.log). Against the nominal model, the
-derates move the figures by 23 to 282 ps at slow and by 10 to 118 ps at fast (most for setup at
-``prg_in_tvalid``, least at ``presetn`` and ``apb_prdata[11]``).
+handoff`` on the candidate's database, build/handoff/check_views.log), and the broken copies failed 7
+of 53. In signoff_10 the derates moved the figures against the nominal model by 23 to 282 ps at slow
+and by 10 to 118 ps at fast (most for setup at ``prg_in_tvalid``, least at ``presetn`` and
+``apb_prdata[11]``).
 
 The scan ports are timed as the other ports, in the functional mode: ``scan_in`` at the scan inputs of
 the first flops and ``scan_out`` from the last flop of each chain. ``VDD`` and ``VSS`` appear in the
@@ -388,11 +394,15 @@ Left to the chip, or not checked
 --------------------------------
 
 - TopMetal2 density (Metal fill), and Activ density for release 1.1, which has no decap cells.
-- The kit's extra DRC rules on release 1.1. Sign-off leaves them out of a release of over 10,000
-  cells, and the block has 69,542 placed cells. They ran to the end on a GDS with release 1.2's layout
-  (run drc_extra_4: 862 rules of the main and extra decks, no marker, in 2 h 19 min), but on release
-  1.1's GDS tile 0 (the front-end extra rules of wells, Activ, gate poly, implants and contacts) and
-  tile 4 (latch-up) never ended (runs drc_extra_2 and drc_extra_3).
+- The candidate's Metal2 density in one 800 um window (24.93% against 25%) and its clock skew at slow
+  (0.619 ns against the specification's 0.6 ns), both open until the next build (runs/signoff_13.rst).
+- The kit's extra DRC rules on the candidate's GDS, which were not run. Sign-off leaves them out of a
+  design of over 10,000 cells, and the block has 68,634 placed cells. They ran to the end on a GDS with
+  release 1.2's layout (run drc_extra_4: 862 rules of the main and extra decks, no marker, in 2 h 19
+  min), but on release 1.1's GDS tile 0 (the front-end extra rules of wells, Activ, gate poly, implants
+  and contacts) and tile 4 (latch-up) never ended (runs drc_extra_2 and drc_extra_3).
+- The drop with the block fed only from a TopMetal2 grid, which was last analysed on the database of
+  signoff_10 (Supplies).
 - The inside of the SRAMs, which DRC takes as black boxes from the kit, checking only their pins and
   the spacing to their metal.
 - Spacing between block and chip shapes across the outline, which only the chip's DRC sees.

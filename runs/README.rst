@@ -310,16 +310,16 @@ hold figure the worst over all corners.
      - 0
      - 1,369,221
    * - `signoff_13 <signoff_13.rst>`_
-     - release 1.3 candidate with the repaired APB crossing and ``scan_en`` timed in shift: make signoff from a clean clone of ``90cfaf2``, stopped and gone on by hand three times (clock bypass list, fill-stage fix, clock move); its first sign-off failed clocks on one pin (184 ps at typical against 150), and the sign-off of the repaired build was running when this row was written
-     - +0.157
+     - candidate for release 1.3 with the repaired APB crossing and ``scan_en`` timed in shift: make signoff from a clean clone of ``90cfaf2``, stopped and gone on by hand three times (clock bypass list, fill-stage fix, clock move); SIGNOFF FAIL on one Metal2 density window (24.93% against 25%) beside the TopMetal2 'tool:' row, and check-final fails the clock skew at slow (0.619 ns against 0.6)
+     - +0.129
      - 0.000
-     - +0.046
+     - +0.033
      - 0
-     - n/a
+     - 0
      - 1,353,775
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
-`lanes <lanes.rst>`_. The routed block of release 1.0 (signoff_10) is in runs/routed.png (``make routed-image``). The picture
+`lanes <lanes.rst>`_. The routed block of release 1.0 (signoff_10) is in runs/routed.png, and that of signoff_13 in runs/routed_13.png (``make routed-image``). The picture
 below shows run place_1 after global placement, with the SRAM keep-outs (red), the fences (green), the TopMetal1 and Metal5 straps and the
 standard cells (grey). It is written by ``make image``.
 

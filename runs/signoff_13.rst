@@ -74,7 +74,7 @@ the same inputs.
      - 29.9
    * - sign-off with density, and the project's checks
      - 07:54
-     - running when this table was written
+     - 50
 
 Repair
 ------
@@ -149,9 +149,14 @@ pins, on sign-off's extraction of each database at slow:
      - 2.945
      - 3.516
      - 0.571
-     - bank 0 row 12 of the input corner turn, BM table entries
+     - pair 0 capture, BM table entries, input corner turn
+   * - final: the same, and ``u_ct_in.port_in_packet`` moved to a leaf (Clock pin slew)
+     - 2.942
+     - 3.561
+     - 0.619
+     - pair 2 driver enables, on the far leaf of a long net
 
-The first, third and fourth rows are ``make check-final`` on those databases. The second comes from an
+The first, third, fourth and fifth rows are ``make check-final`` on those databases. The second comes from an
 OpenSTA session with the same arrival measure, and so does the trace of the latest registers'
 clock paths. The first round moved pair 0 later by about 35 ps. In the trial, bypassing
 ``delaybuf_91_clk`` took 161 ps off pair 1's gates, but the rerouted leaf net made pair 0's gates 26 ps
@@ -192,3 +197,105 @@ sign-off, which did not fit in this session.
 That first run read setup +0.157 ns at slow (``u_classmap.central[11]``) and hold +0.046 ns at fast in
 both modes, and in shift mode ``scan_en`` was timed at all 11,438 scan-enable pins of the flops and clock
 gates, with at least 13.53 ns of setup at slow and 0.574 ns of hold at fast.
+
+Sign-off
+--------
+
+``make signoff-checks SIGNOFF_ARGS="--record"`` ran sign-off at eight jobs from 07:54 to 08:36 UTC and
+the project's checks after it, to 08:45::
+
+    PASS  slack        42 of 42 items passed, 221 s
+    PASS  clocks       16 of 16 items passed, 481 s
+    PASS  ir           2 of 2 items passed, 1044 s
+    PASS  lvs          10 of 10 items passed, 1399 s
+    PASS  mutants      2 of 2 items passed, 1448 s
+    PASS  rtl          6 of 6 items passed, 1491 s
+    PASS  routing      6 of 6 items passed, 1572 s
+    FAIL  drc          3 of 5 items passed, 2489 s
+            fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 800.00) in cmc
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1383.36, 922.24) in cmc [open: tool: ...]
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    SIGNOFF FAIL cmc (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed but drc. TopMetal2's density is the 'tool:' row of signoff/pending, tried again with
+sign-off 1.6d and still failing. Metal2 in the window from (800, 400) to (1600, 1200) covers 159,526 um2
+of 640,000, 24.926% against 25%, 474 um2 short. The centre of the block carries most of the nets of
+paths within 0.8 ns of failing (795 of them in this build), and the fill stage removed 33,161 shapes
+along them, so the window falls just under. Releases 1.1 and 1.2 passed every window. The fix is for the
+fill stage, for example a smaller clearance on Metal2 where a window would fall short, and it needs a
+new fill, a fill bound and a sign-off run, which did not fit in this session. The main rules found no
+marker, and LVS passed with the fill and the decap cells.
+
+The main figures::
+
+    setup/func/slow_1p08V_125C 0.1290 ns, u_classmap.central[11]$_SDFF_PP0_/D
+    hold/func/fast_1p32V_m40C 0.033128 ns, u_enc_emit.upper_data[16]$_DFFE_PP_/SCD
+    capacitance/func/slow_1p08V_125C 0 pins over; worst u_classmap.gen_pair[0].capture_data[22]$_DFF_P_/Q 271.9 fF (at most 300)
+    slew/func/slow_1p08V_125C 0 pins over; worst u_classmap.gen_sram[2].u_sram.u_macro/A_ADDR[6] 0.4376 ns (at most 0.5952)
+    port_skew/func/slow_1p08V_125C/clk 0.28008 ns (at most 0.5); port_skew/shift/slow_1p08V_125C/clk 0.33996 ns (at most 1.2)
+    slew/func/typ_1p20V_25C 116.13 ps (at most 150), u_prg_unpack.in_last$_DFFE_PP_/CLK
+    drop/VSS 0.12117 % (at most 3), 1.45 mV; drop/VDD 0.15242 %, 1.83 mV
+    power 81.70 mW on the workload (typical corner), leakage 0.159 mW
+
+In shift mode ``scan_en`` is timed at 11,438 scan-enable pins (11,194 flops and 244 clock gates) in
+both modes' reports, with at least 13.53 ns of setup at slow and 0.572 ns of hold at fast, and none in
+func mode, where it is held at 0. With ``scan_en`` free, sign-off's timed endpoints rose from 51,204 to
+62,648 and the endpoints under an exception from 1,139 to 12,578, that is by the 11,438 scan-enable
+pins and one more. Each of them also receives ``scan_en``'s delay against the other clock, whose hold
+check the SDC cuts between ``clk`` and ``pclk``. ``--record`` rewrote
+runs/signoff.csv with these figures.
+
+The density deck read::
+
+    Activ      Density % = 38.94%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 27.13%  [Min = 15.00%]
+    Metal1     Density % = 41.29%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 37.71%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 39.33%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 41.97%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 38.88%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 34.99%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+Project checks
+--------------
+
+The project's checks ran on the final database after sign-off, each with its failing demonstration::
+
+    FOURSTATE PASS no unknown output after both resets
+    check_floorplan: clean
+    PASS 16 chains of 51 to 743 flops
+    PASS utilization 50.44% (at most 60%): standard cells 1353775 um2 and SRAMs 1200819 um2 over a core of 5065050 um2
+    PASS pass-through: 0 faults in 128 bits (same x within 0.48 um, north and south, bit 0 at the west end)
+    PASS hold buffers 0.66% of standard-cell area (under 8%): 544 cells, 8876 of 1353775 um2
+    PASS TopMetal2: 0 uses in the block (none: the layer is the chip's)
+    FAIL clk skew at slow 0.619 ns (at most 0.6), 11143 registers from 2.942 to 3.561 ns
+    PASS clk skew at fast 0.362 ns (at most 0.45), 11143 registers from 1.295 to 1.657 ns
+    PASS current density: 2997403 segments in 2 files, worst ratio 0.453
+
+``make check-final`` failed on the skew at slow (Clock pin slew). Each failing copy failed as intended.
+
+Views and fill bound
+--------------------
+
+``make handoff`` ran from 08:39 to 08:46 beside the last project checks, and its view check passed 53
+items over 8,616 values, with 0.00 ps of optimism in every item of both views at both corners; the broken
+copies failed 7 of 53, as intended. ``make fill-bound`` ran at the same time, with all 841,231 fill
+shapes tied to ``VSS``::
+
+    setup +0.048863 ns at slow, hold +0.045945 ns at fast, power 82.635 mW
+    capacitance/func/slow_1p08V_125C 0 pins over; worst u_classmap.gen_pair[0].capture_data[22]$_DFF_P_/Q 283.2 fF (at most 300)
+    slew/func/slow_1p08V_125C 0 pins over; worst u_classmap.gen_sram[4].u_sram.u_macro/A_ADDR[5] 0.4517 ns (at most 0.5952)
+
+With the fill tied, setup at slow loses 80 ps against sign-off's +0.129 ns, against 77 ps in decap_1.
+
+Not checked
+-----------
+
+- The Metal2 density window and the clock skew at slow fail, as above; both need another build.
+- The kit's extra DRC rules did not run on this GDS. A run beside the sign-off checks, with the higher
+  OOM score, was stopped by us at 07:03 when memory in use reached 47.4 GB of 48, to protect the sign-off
+  run, and a run alone (about 2 h 20 min) did not fit.
+- No release run (``signoff run --release``) was made, since drc fails.
+- The drop with the block fed from a TopMetal2 grid (runs/feed_1.rst) was not analysed again.
+- The build was stopped three times and went on by hand from its saved stages, as above.
