@@ -1,7 +1,7 @@
-Release 1.3
-===========
+Release 1.3 candidate
+=====================
 
-Release 1.3 repairs two faults of the APB crossing and times ``scan_en`` in scan shift. It is one
+The candidate for release 1.3 repairs two faults of the APB crossing and times ``scan_en`` in scan shift. It is one
 ``make signoff`` on a fresh clone of commit ``90cfaf2`` beside the project checkout, with an empty
 ``build/``, at the flow's pinned thread counts, started at 03:09 UTC on 2026-12-26. The clone was moved
 forward while the build ran, each time before the stage that reads the change, and three times the
@@ -162,7 +162,8 @@ clock paths. The first round moved pair 0 later by about 35 ps. In the trial, by
 ``delaybuf_91_clk`` took 161 ps off pair 1's gates, but the rerouted leaf net made pair 0's gates 26 ps
 later, and the western halves under them, which kept their repeaters, then set the latest arrival. The
 eastern halves gained 70 ps. The last round takes out the repeaters of both halves under both pair 0
-gates as well. At fast the skew is 0.319 ns (bound 0.45 ns). On the last round's database, with the
+gates as well. At fast the skew was 0.319 ns there and is 0.362 ns on the final database (bound 0.45
+ns). On the last round's database, with the
 flow's constraints, the paths from the moved registers kept at least 0.116 ns of hold at fast, the least
 of them into the inputs of SRAMs 2 and 3.
 
