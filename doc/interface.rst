@@ -44,14 +44,17 @@ Reset of the ``clk`` domain alone (``rst_n``):
   cycles after it rises. All registers of the ``clk`` domain return to their
   reset values, so both paths are disabled (``CTRL`` is 0) and the tables hold
   their defaults. The class-map tag is cleared. The SRAM contents are kept.
-- An APB access in progress completes with ``pslverr`` and has no effect. An
-  access whose setup phase starts while ``rst_n`` is low, or within three
-  ``pclk`` edges after it rises, completes with ``pslverr`` and no effect, or
-  completes normally; which of the two is free. Later accesses complete
-  normally.
+- An APB access in progress completes with ``pslverr`` and has no effect,
+  unless ``apb_pready`` is already high when ``rst_n`` falls. That access
+  completes normally, with the read data or the write from before the reset.
+- An access whose setup phase starts while ``rst_n`` is low completes with
+  ``pslverr`` at once. One whose setup phase starts within three ``pclk``
+  edges after ``rst_n`` rises completes that way or normally; which of the two
+  is free. Later accesses complete normally.
 - ``CLKRST[0]`` is set and stays set until software clears it. It records
   every ``clk``-domain reset that begins after the ``pclk`` side has seen the
-  domain up, so it reads 0 after both resets have been released together.
+  domain up, so it reads 0 after both resets have been released together. A
+  write of 1 to ``CLKRST[0]`` while ``CLKRST[1]`` is 0 has no effect.
 - The pass-through bus is not reset and carries on.
 
 Reset of the ``pclk`` domain alone (``presetn``):
@@ -203,7 +206,8 @@ bit for each block:
 
 - ``rst_n`` clears every valid and pending bit and sets the tag to channel 0.
 - A packet with write-back whose channel differs from the tag clears every
-  valid bit at its first beat and takes its channel as the tag.
+  valid bit when it starts, after the previous packet's last class-map write,
+  and takes its channel as the tag. ``STATUS[2]`` changes then.
 - When a write-back packet writes its first word of a block, that block's
   valid bit is cleared and its pending bit set.
 - At the end of a packet with write-back, every pending block becomes valid
@@ -226,13 +230,19 @@ Errors and rates
 A packet whose ``tlast`` does not end a block (its word count is not a
 multiple of 23) ends in error. Its last block is completed with zero payload
 bits, the output packet carries whole blocks, ``ERROR[0]`` is set, and the
-blocks that it wrote stay invalid.
+blocks that it wrote stay invalid. ``ERROR[0]`` is set after the ``clk`` edge
+that accepts the packet's ``tlast`` beat, and at most three ``clk`` cycles
+after the edge that moves its last level beat.
 
 Within a packet the path sends one frame every four cycles (4 cells per cycle)
 as long as the input keeps up and the sink is ready, and ``lvl_out_tvalid`` is
-1 every second cycle. Between two packets the path drains the previous one,
-which costs about 40 cycles. The rate figure of the testbench is taken inside
-packets, from a packet's first level beat to one beat period after its last.
+1 every second cycle. Between two packets the path drains the previous one:
+with the next packet's beats waiting and ``lvl_out_tready`` at 1, at most 46
+cycles pass from the edge that moves the last level beat of one packet to one
+beat period (two cycles) before the edge that moves the first level beat of
+the next. The 46 cycles are reached when the next packet has the vertical and
+write-back bits. The rate figure of the testbench is taken inside packets, from
+a packet's first level beat to one beat period after its last.
 
 Read path
 ---------
@@ -298,7 +308,9 @@ Errors and rates
 
 A bin packet whose ``tlast`` does not end a block (its beat count is not a
 multiple of 32) ends in error: the rest of the last block is padding, the
-output carries whole blocks, and ``ERROR[1]`` is set.
+output carries whole blocks, and ``ERROR[1]`` is set. ``ERROR[1]`` is set two
+or more ``clk`` cycles after the edge that accepts the packet's ``tlast`` beat,
+and before the edge that moves its last ``rd_out`` word.
 
 The lanes run in lock step with no idle cycle between groups, across packet
 boundaries too, so a packet of B blocks takes ``56 * ceil(256 * B / (40 * LANES))``
@@ -322,8 +334,10 @@ Configuration
 -------------
 
 APB3 on ``pclk``, with ``apb_paddr[11:0]`` a byte address (bits 1:0 ignored)
-and one access in flight. An access takes a few ``pclk`` cycles to cross to
-``clk`` and back, with ``apb_pready`` low meanwhile.
+and one access in flight. With ``clk`` at 8.51 ns, an access to a
+``clk``-domain address crosses to ``clk`` and back and completes on the 7th or
+8th ``pclk`` edge after its setup phase starts, with ``apb_pready`` low
+meanwhile. An access to ``CLKRST`` completes on the 2nd.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +356,11 @@ and one access in flight. An access takes a few ``pclk`` cycles to cross to
      - ``STATUS``
      - RO
      - 0
-     - bit 0 program packet in the path, bit 1 read packet in the path, bit 2 class-map tag channel
+     - bit 0 program packet in the path: 1 from the ``clk`` edge that accepts a packet's first
+       ``prg_in`` beat to the later of the edge that moves its last level beat and the edge after its
+       last class-map write (at most two cycles later); bit 1 read packet in the path: 1 from the edge
+       that accepts a packet's first ``bin_in`` beat to the edge that moves its last ``rd_out`` word;
+       bit 2 class-map tag channel
    * - 0x008
      - ``ERROR``
      - RW1C
@@ -375,20 +393,28 @@ and one access in flight. An access takes a few ``pclk`` cycles to cross to
      - transition metric from group s to group g, bits 4:0
 
 Unused bits read 0. Other addresses read 0 and ignore writes, without an
-error. ``CLKRST`` lives on ``pclk`` and answers without a crossing.
+error, unless a rule below fails them. ``CLKRST`` lives on ``pclk`` and
+answers without a crossing.
 In test mode a read of ``CLKRST`` completes without ``pslverr`` and returns in
 bit 1 the level of ``rst_n`` at the ``pclk`` edge that ends its setup phase, so
 a read sampled on the first edge after ``rst_n`` rises returns 1.
 
-An access completes with ``apb_pslverr`` and has no effect when:
+An access to any address but ``CLKRST`` completes with ``apb_pslverr``, and
+has no effect unless stated below, when:
 
-- the ``clk`` domain is in reset (``CLKRST[1]`` is 0), at once;
-- no acknowledge arrives within 64 ``pclk`` cycles of the setup phase (the
-  ``clk`` domain is stopped). The access stays outstanding until its
-  request has been raised and acknowledged, even where the acknowledge of
-  the access before it had not yet fallen, and the late acknowledge is
-  discarded. A timed-out write may still take effect once ``clk`` runs
-  again;
+- the ``clk`` domain is in reset (``CLKRST[1]`` is 0), at once (without a wait
+  state, on the 2nd ``pclk`` edge after its setup phase starts);
+- no acknowledge has arrived (the ``clk`` domain is stopped): it completes on
+  the 66th ``pclk`` edge after its setup phase starts. The access stays
+  outstanding until its request has been raised and acknowledged, even where
+  the acknowledge of the access before it had not yet fallen, and the late
+  acknowledge is discarded. A timed-out write may still take effect once
+  ``clk`` runs again. Once ``clk`` runs, the outstanding access ends at most 7
+  ``clk`` cycles and 6 ``pclk`` cycles later: where its request had not been
+  raised, 3 ``clk`` cycles for the earlier acknowledge to fall and 3 ``pclk``
+  cycles to raise the request, then 4 ``clk`` cycles to acknowledge it and 3
+  ``pclk`` cycles to drop it. An access whose setup phase starts on or after
+  the ``pclk`` edge that drops the request crosses normally;
 - it starts while a timed-out request is still outstanding, at once;
 - it writes ``BM`` or ``P`` while a read packet is in the path, from its first
   accepted beat to its last output word.
