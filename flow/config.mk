@@ -121,21 +121,21 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
 # limit on an unchanged route.
 export CMC_ECO_REPAIR_MARGIN = 20
 export CMC_ECO_SIZING_MARGIN = $(if $(filter eco2,$(FLOW_VARIANT)),15,10)
-# The last round takes out tree buffers by name, and the names hold for one netlist only. In the tree of
-# signoff_13 the class-map registers of pairs 0 and 1 arrive last at slow, 3.56 to 3.58 ns after the first
-# round against 2.94 for the earliest, for a skew of 0.638 ns. delaybuf_91_clk pads both gates of pair 1.
-# Pair 0's gates hang 430 um from their leaf, and each of the two halves below each gate passes a repeater
-# pair. A trial round with delaybuf_91_clk and the eastern repeaters gained 0.16 ns on pair 1's gates and
-# 0.07 ns on those halves, but the longer leaf net made pair 0's gates 26 ps later, so the western repeaters
-# are taken out too. Through signoff_12 the bypass was delaybuf_65_clk, a buffer of the old netlist.
+# The last round changes the clock tree by instance and net name, and the names hold for the netlist of
+# the RTL and settings at this commit only; a new synthesis needs new lists. The tree builder padded both
+# clock gates of class-map pair 1 with delaybuf_91_clk, and below each gate of pair 0 put a repeater pair on
+# a 430 um leaf; with all five buffers taken out, those gates' registers are no longer the latest of the tree.
 export CMC_ECO_CLOCK_BYPASS = $(if $(filter eco2,$(FLOW_VARIANT)),delaybuf_91_clk \
 	{clkbuf_1_0_1_u_classmap.gen_pair\[0\].capture_clk} {clkbuf_1_1_1_u_classmap.gen_pair\[0\].capture_clk} \
 	{clkbuf_1_0_1_u_classmap.gen_pair\[0\].driver_clk} {clkbuf_1_1_1_u_classmap.gen_pair\[0\].driver_clk})
-# In signoff_13 the tree builder hung u_ct_in.port_in_packet straight on clknet_5_23_0_clk_regs, a net
-# that runs 1,200 um north to two leaves, and its clock pin saw a 184 ps edge at typical against sign-off's
-# 150 ps. The last round moves it to clknet_leaf_148_clk_regs, a leaf of the same net 130 um away with
-# three sinks.
+# clknet_5_23_0_clk_regs, driven at (2126, 457) um, runs 700 and 1,150 um north to the leaves of the SRAM
+# enable registers of class-map pairs 2 and 3, which made those registers the latest of the tree at slow
+# (3.56 ns against 2.94 for the earliest). Both leaf buffers take their edge from clknet_4_11_1_clk_regs, the
+# level above, and u_ct_in.port_in_packet, which the tree builder hung on the same long net (its clock pin
+# then saw a 184 ps edge at typical against sign-off's 150 ps), moves to clknet_leaf_148_clk_regs, a leaf
+# of that net 130 um away with three sinks.
 export CMC_ECO_CLOCK_MOVE = $(if $(filter eco2,$(FLOW_VARIANT)),{u_ct_in.port_in_packet$$_DFFE_PN0P_} \
-	clknet_leaf_148_clk_regs)
+	clknet_leaf_148_clk_regs clkbuf_leaf_101_clk_regs clknet_4_11_1_clk_regs \
+	clkbuf_leaf_102_clk_regs clknet_4_11_1_clk_regs)
 export CMC_ECO_SETUP_MARGIN = 0.03
 export CMC_ECO_HOLD_MARGIN = 0.05

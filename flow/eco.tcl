@@ -161,9 +161,9 @@ foreach name $::env(CMC_ECO_CLOCK_BYPASS) {
 }
 
 # CLOCK SINK MOVES
-# CMC_ECO_CLOCK_MOVE pairs a register with a clock net of the same tree, and the register's clock pin
-# moves to that net. A register that the tree builder hung on a long upper-level net gets its clock edge
-# from a nearby leaf instead.
+# CMC_ECO_CLOCK_MOVE pairs a clock sink with a clock net of the same tree: a register's clock pin or a
+# tree buffer's input moves to that net. A register that the tree builder hung on a long upper-level net
+# gets its clock edge from a nearby leaf, and a far leaf buffer its edge from one level higher.
 foreach {name net_name} $::env(CMC_ECO_CLOCK_MOVE) {
   set inst [$block findInst $name]
   set net [$block findNet $net_name]
@@ -171,6 +171,12 @@ foreach {name net_name} $::env(CMC_ECO_CLOCK_MOVE) {
     utl::error FLW 936 "clock move of $name to $net_name: not in the database"
   }
   set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm A]
+  }
+  if {$clock_pin eq "NULL" || [[$clock_pin getNet] getSigType] ne "CLOCK" || [$net getSigType] ne "CLOCK"} {
+    utl::error FLW 938 "clock move of $name to $net_name: no clock pin on a clock net"
+  }
   set old_net [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $net
