@@ -38,9 +38,10 @@ utl::info FLW 942 "[dict size $critical] nets within $::env(CMC_FILL_CRITICAL_SL
 # FILL RULES
 # The platform's rules leave Metal1 to Metal3 at 26 to 29% against the kit's global minimum of 35%, so
 # those layers also take 2 um and 1 um shapes, 0.6 um apart and 0.6 um from other metal (the kit allows
-# 0.42 um for both), and Metal4 fill goes 0.6 um apart. TopMetal2 belongs to the chip and gets none. Fill keeps
-# its spacing from the outline too, so that a chip wire at its minimum spacing outside the block meets no fill
-# closer than that.
+# 0.42 um for both), and Metal4 fill goes 0.6 um apart. Metal2 fill goes 0.42 um apart, so that windows
+# crossed by many critical nets keep the kit's 25%: at 0.6 um, the 800 um window from (800, 400) um held
+# 24.93% after the clearance below. TopMetal2 belongs to the chip and gets none. Fill keeps its spacing from
+# the outline too, so that a chip wire at its minimum spacing outside the block meets no fill closer than that.
 set rules [open $::env(CMC_FILL_RULES) w]
 puts $rules [exec python3 -c {
 import json, sys
@@ -54,7 +55,7 @@ for name, layer in rules["layers"].items():
         shapes["height"] = [height, 1.0, 1.0] if width > height else [height, min(height, 2.0), 1.0]
         shapes["space_to_non_fill"] = 0.6
     if name in ("Metal1", "Metal2", "Metal3", "Metal4"):
-        shapes["space_to_fill"] = 0.6
+        shapes["space_to_fill"] = 0.42 if name == "Metal2" else 0.6
     layer["space_to_outline"] = shapes["space_to_non_fill"]
 print(json.dumps(rules, indent=1))
 } $::env(FILL_CONFIG)]
