@@ -6,7 +6,7 @@ by reviewers who had no part in it. Each finding below has its failing case,
 its severity, the fix now in the specification, and the test or run that covers
 it. A second reading of the plan added the cases C1 to C4. The status column
 says whether that test or run exists and passes on the design as it stands
-(bench and layout at run signoff_7, and H1 to H3 at run signoff_13).
+(bench and layout at run signoff_7, and H1 to H3 at run signoff_14).
 
 .. list-table::
    :header-rows: 1
@@ -156,15 +156,18 @@ says whether that test or run exists and passes on the design as it stands
        clear of the signal pins and of the nets of paths within 0.8 ns of
        failing, and sign-off checks density. Activ (30.2% in release 1.1)
        comes from decap cells in the rows since release 1.2
-       (flow/decap.tcl), 38.95%. TopMetal2 is left to the chip: a 'tool:' row in
+       (flow/decap.tcl), 38.94%. Metal2 fill goes 0.42 um apart, so that
+       the windows crossed by many critical nets keep 25%. TopMetal2 is left
+       to the chip: a 'tool:' row in
        signoff/pending, with ``make check-final`` failing on any TopMetal2
        shape in the block.
      - runs fill_1 and signoff_11 (density on the filled GDS, LVS with the
        fill, ``make fill-bound`` for timing with the fill tied to ``VSS``);
-       runs decap_1, signoff_12 and signoff_13 (Activ, density and LVS with
-       the decap cells, in a release built from a clean clone)
-     - open (TopMetal2 as a 'tool:' row; in signoff_13 also one Metal2
-       window at 24.93%)
+       runs decap_1, signoff_12, signoff_13 and signoff_14 (Activ, density
+       and LVS with the decap cells, in a release built from a clean clone;
+       one Metal2 window at 24.93% in signoff_13, every window at 25% or
+       more in signoff_14)
+     - open (TopMetal2 as a 'tool:' row)
    * - H2
      - The GDS of release 1.0 had never been through the kit's extra DRC
        rules, so a marker in the two tiles that an earlier trial left
@@ -188,6 +191,6 @@ says whether that test or run exists and passes on the design as it stands
        derated timing of every port (earliest clock-to-output in the min
        view, latest in the max view), and a view check over every port.
      - ``make handoff`` (view check and its failing demonstration), runs
-       signoff_11, signoff_12 and signoff_13
+       signoff_11, signoff_12, signoff_13 and signoff_14
      - passes
 

@@ -7,13 +7,13 @@ the east, and the buffer manager's 128-bit bus passes through it from north to s
 do is given in the interface note (Interface of Archivolt-CMC), and the floorplan, clocking and timing
 budget in the specification (Archivolt-CMC specification).
 
-The block described here is the candidate for release 1.3, built by run signoff_13 from a clean clone
-with the flow of commit ``964db97``. It is not tagged, because sign-off fails one Metal2 density window
-(Metal fill) and the clock skew at slow is 19 ps over the specification's bound (Clocks). The last tagged
-release is 1.2 (``v1.2``). The candidate repairs two faults of the APB crossing that show only with
-``clk`` stopped (Interface of Archivolt-CMC, Configuration and Program path), and times ``scan_en`` in
-scan shift (Test). The RTL change gave a new netlist and layout, so every figure below is from
-signoff_13 unless it names another run. Positions are in um from
+The block described here is release 1.3 (``v1.3``), built by run signoff_13 from a clean clone, with
+its last ECO round, fill stage and sign-off run again in run signoff_14 at the flow of commit
+``2ad75cf``. Sign-off passes every check but TopMetal2's density, which is the chip's layer (Metal
+fill). Release 1.3 repairs two faults of the APB crossing that show only with ``clk`` stopped
+(Interface of Archivolt-CMC, Configuration and Program path), and times ``scan_en`` in scan shift
+(Test). The RTL change gave a new netlist and layout, so every figure below is from signoff_14 unless
+it names another run. Positions are in um from
 the south-west corner of the die, and a pin position is the centre of its shape.
 
 Pins
@@ -70,16 +70,13 @@ in functional mode.
 The insertion delay below is the latest arrival of the rising edge at each register clock pin of
 ``clk`` (11,143 registers, the SRAM clock pins left out) on the final database, from ``make
 check-final``. The last column is sign-off's mean arrival at the registers, the reference of the port
-budgets below. The skew at slow is 0.619 ns, over the specification's 0.6 ns: the two registers of
-``u_classmap.gen_pair[2].driver_menable`` sit on a leaf at the far end of a 1,200 um upper-level net and
-arrive last (runs/signoff_13.rst). Only the spread inside the block is affected, and the port registers
-stay within sign-off's bound of the mean (Port budgets).
+budgets below.
 
 ====================  =========================  ============  =======================================
 Corner                ``clk`` register arrivals  ``clk`` skew  Sign-off mean arrival, ``clk``, ``pclk``
 ====================  =========================  ============  =======================================
-slow, 1.08 V, 125 C   2.942 to 3.561 ns          0.619 ns      3.052 ns, 0.417 ns
-fast, 1.32 V, -40 C   1.295 to 1.657 ns          0.362 ns      1.344 ns, 0.170 ns
+slow, 1.08 V, 125 C   2.942 to 3.516 ns          0.574 ns      3.052 ns, 0.417 ns
+fast, 1.32 V, -40 C   1.295 to 1.624 ns          0.329 ns      1.344 ns, 0.170 ns
 ====================  =========================  ============  =======================================
 
 Port budgets
@@ -91,7 +88,7 @@ partner register against that mean arrival. An input must be stable at the pin a
 that edge and must not change before it (``-min 0``). An output is stable at the pin from the budget
 before the next edge and does not change before that edge. The registers on port paths lie within
 0.280 ns of the mean at slow and 0.181 ns at fast for ``clk``, and within 3 ps for ``pclk``. In scan
-shift, where ``scan_en`` makes every register a port register, the spread is 0.340 ns at slow against
+shift, where ``scan_en`` makes every register a port register, the spread is 0.297 ns at slow against
 sign-off's 1.2 ns.
 
 =======================================================  ============  ============
@@ -128,7 +125,7 @@ Test
 
 ``test_mode`` and ``scan_en`` are 0 in operation. With ``test_mode`` at 1 both reset synchronizers are
 bypassed, so the resets reach the flops directly. With ``scan_en`` at 1 the chains shift and every
-clock gate (``sg13g2_slgcp_1``) is open. Every flop of the block (11,194 in signoff_13) sits on one of
+clock gate (``sg13g2_slgcp_1``) is open. Every flop of the block (11,194 in release 1.3) sits on one of
 16 chains, stitched after placement, so the chain order is the netlist's and not the RTL's. The RTL
 ties ``scan_out`` low, and only the netlist carries the chains.
 
@@ -141,7 +138,7 @@ Chains              Clock     Length (flops)
 ==================  ========  ==============
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come from the stitcher's chain report
-of run signoff_13, and ``make scan-shift`` flushed every chain on that run's final netlist with
+of run signoff_13, and ``make scan-shift`` flushed every chain on the final netlist of signoff_14 with
 ``test_mode`` and ``scan_en`` at 1 and both clocks in phase at 40 ns (25 MHz). The shift mode is signed
 off at that period on both clocks, with 10 ns outside on every port. ``scan_en`` is free in that mode,
 so its transitions are timed at the 11,438 scan-enable pins of the flops and clock gates against both
@@ -176,8 +173,8 @@ most 1,837 um, the length of the TopMetal1 straps, so that each net crosses ever
 least once wherever the grid lies. Fed that way, at worst by one row of each net at an end of the
 straps, the block drops at most 1.97% (1.966% on ``VDD`` fed at the north end, with the grid currents
 at 0.461 of their limit, on the database of signoff_10, with the same grid and an older netlist), and
-1.03% of the specification's 3% is left for the chip's own grid. This feed was not analysed again on the
-candidate. A finer grid leaves more: with both nets every 200 um the block dropped 0.173%
+1.03% of the specification's 3% is left for the chip's own grid. This feed was not analysed again on
+release 1.3. A finer grid leaves more: with both nets every 200 um the block dropped 0.173%
 (run feed_1, on the database of signoff_7). Every crossing carries at most about 2.6 mA, within the
 10 mA of one TopVia2 cut.
 
@@ -198,24 +195,23 @@ Fill shapes are floating, on the kit's fill datatype (22) of each layer.
 Layer      Shapes (um)      Apart (um)   From metal  Density      Kit minimum
 =========  ===============  ===========  ==========  ===========  ===========
 Metal1     2 x 5, 1 x 2, 1  0.6          0.6         41.3%        35%
-Metal2     5 x 2, 2 x 1, 1  0.6          0.6         37.7%        35%
-Metal3     2 x 5, 1 x 2, 1  0.6          0.6         39.3%        35%
-Metal4     5 x 2            0.6          1.0         42.0%        35%
+Metal2     5 x 2, 2 x 1, 1  0.42         0.6         40.7%        35%
+Metal3     2 x 5, 1 x 2, 1  0.6          0.6         39.4%        35%
+Metal4     5 x 2            0.6          1.0         42.1%        35%
 Metal5     2 x 5            1.2          1.0         38.9%        35%
 TopMetal1  10 x 5           3.0          4.9         35.0%        25%
 TopMetal2  none                                      0%           25%
 =========  ===============  ===========  ==========  ===========  ===========
 
-Densities are sign-off's density check on the candidate's GDS. Every 800 um window passes the kit's
-local minimum of 25% on Metal1 to Metal5 but one: Metal2 covers 24.93% of the window from (800, 400) to
-(1600, 1200), 474 um2 short, because fill keeps clear of the many critical nets in the centre of the
-block. Sign-off fails on that window (M2Fil.h), and the chip cannot make up for it, since no chip fill
-enters the outline. It needs a change to the fill stage and a new fill (runs/signoff_13.rst). Releases
-1.1 and 1.2 passed every window.
+Densities are sign-off's density check on the release's GDS, and every 800 um window passes the kit's
+local minimum of 25% on Metal1 to Metal5. Metal2 fill goes 0.42 um apart, the kit's minimum, because
+fill keeps clear of the many critical nets in the centre of the block: at 0.6 um the window from (800,
+400) to (1600, 1200) fell to 24.93% in run signoff_13, and it holds 26.99% now. The chip cannot make up
+for a window inside the block, since no chip fill enters the outline.
 
 The rows carry decap cells for Activ. After the last ECO round the fill stage (flow/decap.tcl) fills
 the inside of each run of fill cells with sg13g2_decap_8 and sg13g2_decap_4, one site clear of the
-cells on either side, and routes the block once more: 167,817 and 10,446 of them in the candidate, 2.21 mm2
+cells on either side, and routes the block once more: 167,817 and 10,446 of them in release 1.3, 2.21 mm2
 between them, beside 0.20 mm2 of sg13g2_fill_1 and sg13g2_fill_2. They carry 50% Activ against 24 to 30%
 in the fill cells, and Activ covers 38.94% of the outline (kit: 35 to 55%), GatPoly 27.13%. They tie
 only to ``VDD`` and ``VSS``, add decoupling to the grid and no timing arc, and the views and the
@@ -227,11 +223,11 @@ The chip must know three things about the fill:
 
 - Sign-off's extraction does not see floating fill, so the block's SPEF and Liberty views leave it out.
   With every fill shape tied to ``VSS`` instead, which bounds its coupling from above, the block keeps
-  0.049 ns of setup at slow and 0.046 ns of hold at fast (``make fill-bound``).
+  0.060 ns of setup at slow and 0.046 ns of hold at fast (``make fill-bound``).
   Nets of paths within 0.8 ns of failing keep fill 2 um away on their own layer for that reason.
 - Release 1.1 has no decap cells, and there Activ covers 30.2% of the outline against the kit's
   global minimum of 35%, so with that release the chip's global Activ density must make up for it
-  elsewhere. Release 1.2 and the candidate close this with their decap cells (38.94% here).
+  elsewhere. Releases 1.2 and 1.3 close this with their decap cells (38.94% here).
 - TopMetal2 is the chip's layer, and its density over the block comes from the chip's grid and fill.
   Sign-off's density deck still holds the block to the kit's 25% on TopMetal2, which the block must
   not draw, so the item stays open in signoff/pending as a 'tool:' row, and ``make check-final`` checks
@@ -380,7 +376,7 @@ fast    earliest clock-to-output  452     0.00             0.01
 ======  ========================  ======  ===============  ================
 
 The check passed 53 items and compared 8,616 values, the nominal model's 2,872 among them (``make
-handoff`` on the candidate's database, build/handoff/check_views.log), and the broken copies failed 7
+handoff`` on the release's database, build/handoff/check_views.log), and the broken copies failed 7
 of 53. In signoff_10 the derates moved the figures against the nominal model by 23 to 282 ps at slow
 and by 10 to 118 ps at fast (most for setup at ``prg_in_tvalid``, least at ``presetn`` and
 ``apb_prdata[11]``).
@@ -394,8 +390,6 @@ Left to the chip, or not checked
 --------------------------------
 
 - TopMetal2 density (Metal fill), and Activ density for release 1.1, which has no decap cells.
-- The candidate's Metal2 density in one 800 um window (24.93% against 25%) and its clock skew at slow
-  (0.619 ns against the specification's 0.6 ns), both open until the next build (runs/signoff_13.rst).
 - The kit's extra DRC rules on the candidate's GDS, which were not run. Sign-off leaves them out of a
   design of over 10,000 cells, and the block has 68,634 placed cells. They ran to the end on a GDS with
   release 1.2's layout (run drc_extra_4: 862 rules of the main and extra decks, no marker, in 2 h 19

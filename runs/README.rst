@@ -317,9 +317,17 @@ hold figure the worst over all corners.
      - 0
      - 0
      - 1,353,775
+   * - `signoff_14 <signoff_14.rst>`_
+     - release 1.3: signoff_13's build with its last ECO round (two far clock leaves moved up one level), fill stage (Metal2 fill 0.42 um apart) and sign-off run again at ``2ad75cf``; SIGNOFF OPEN on the TopMetal2 'tool:' row alone, check-final passes (clk skew 0.574 ns at slow), hand-off views, fill bound +0.060 ns
+     - +0.129
+     - 0.000
+     - +0.033
+     - 0
+     - 0
+     - 1,353,775
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
-`lanes <lanes.rst>`_. The routed block of release 1.0 (signoff_10) is in runs/routed.png, and that of signoff_13 in runs/routed_13.png (``make routed-image``). The picture
+`lanes <lanes.rst>`_. The routed block of release 1.0 (signoff_10) is in runs/routed.png, that of signoff_13 in runs/routed_13.png, and that of release 1.3 (signoff_14) in runs/routed_14.png (``make routed-image``). The picture
 below shows run place_1 after global placement, with the SRAM keep-outs (red), the fences (green), the TopMetal1 and Metal5 straps and the
 standard cells (grey). It is written by ``make image``.
 
