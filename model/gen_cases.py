@@ -6,7 +6,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from cmc_model import (BIN_BEATS_PER_BLOCK, CELLS_PER_BLOCK, CTRL, WORDS_PER_BLOCK, CmcModel, bin_beats, bm_address,
+from cmc_model import (BIN_BEATS_PER_BLOCK, CELLS_PER_BLOCK, CTRL, FRAMES_PER_BLOCK, WORDS_PER_BLOCK, CmcModel,
+                       bin_beats, bm_address,
                        encode_levels, noisy_bins, p_address, program_beats, random_words, split_packets)
 
 DEFAULT_OUT = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -95,6 +96,22 @@ def map_changes_packet(model, packet, force_block=None, force_tag=None):
 def vertical_changes_packet(model, packet):
     without = [(last, user & ~2, data) for last, user, data in packet]
     return copy.deepcopy(model).program_packet(packet) != copy.deepcopy(model).program_packet(without)
+
+
+def changed_blocks(model, packet, force_block=None):
+    # Blocks whose level beats change when the packet is scored without the map, or with the given blocks forced
+    # valid. The traceback spreads a change by a few frames at most, so this stands in for one run per block.
+    first = (packet[0][1] >> 3) & 511
+    plain = copy.deepcopy(model).program_packet(packet)
+    if force_block is None:
+        other = copy.deepcopy(model).program_packet([(last, user & ~2, data) for last, user, data in packet])
+    else:
+        forced = copy.deepcopy(model)
+        for block in force_block:
+            forced.classmap.valid[block] = True
+        other = forced.program_packet(packet)
+    beats = 2 * FRAMES_PER_BLOCK
+    return {(first + n // beats) % 512 for n in range(len(plain)) if plain[n] != other[n]}
 
 
 def replay(case, until, check):
@@ -196,6 +213,65 @@ def classmap():
     return case
 
 
+def classmap_blocks():
+    # Block b sits in the valid and pending masks by its three octal digits (b div 64, b div 8 mod 8, b mod 8). The
+    # errored blocks form a Latin square, so every other block shares two digits with one of them in each way, and
+    # the rewritten blocks form a second square that meets every errored block in the same way.
+    rng = random.Random(109)
+    case = Case("classmap_blocks")
+    case.cfg = [(CTRL, 3)]
+    errored = [64 * high + 8 * middle + (high + middle) % 8 for high in range(8) for middle in range(8)]
+    rewritten = [64 * high + 8 * middle + (high + middle + 1) % 8 for high in range(8) for middle in range(8)]
+
+    def add(blocks, first, vertical=False, write_back=False, words=None):
+        count = WORDS_PER_BLOCK * blocks if words is None else words
+        case.program += program_beats(random_words(rng, count), user_bits(0, vertical, write_back, first))
+
+    add(512, 0, write_back=True)
+    for block in errored:
+        add(1, block, write_back=True, words=20)
+    add(512, 0, vertical=True)
+    for block in rewritten:
+        add(1, block, write_back=True)
+    for block in errored:
+        add(1, block, vertical=True)
+
+    everything = 65
+    kept = replay(case, everything, changed_blocks)
+    assert len(kept) >= 400 and {25, 392, 499} <= kept, len(kept)
+    assert replay(case, everything, lambda model, packet: set(errored) <= changed_blocks(model, packet, errored))
+    for n in range(len(errored)):
+        index = everything + 1 + len(rewritten) + n
+        assert replay(case, index, lambda model, packet: map_changes_packet(model, packet, force_block=[errored[n]]))
+    return case
+
+
+def detector():
+    # Sticky transitions (31 to leave a group, 0 to stay) keep every survivor path in its own group, so the state
+    # chosen at step 55 sets the levels of the whole segment. One marked cell in the core of each segment orders
+    # the final metrics, on a background of bins whose metrics are all 0 or all 31 (the sums wrap).
+    rng = random.Random(110)
+    case = Case("detector")
+    marks = [(3, 3, 0, 1), (1, 0, 2, 3), (0, 2, 1, 3), (2, 1, 3, 0), (1, 1, 0, 0), (0, 0, 1, 1), (2, 0, 0, 2),
+             (9, 9, 0, 31)]
+    bm = [[0] * 8, [31] * 8]
+    for g0, g1, g2, g3 in marks:
+        bm.append([g0, g1 + 2, g1, g1 + 1, g2 + 1, g2 + 1, g2, g3])
+    bm += [[rng.randrange(32) for _ in range(8)] for _ in range(16 - len(bm))]
+    p = [[0 if s == g else 31 for g in range(4)] for s in range(4)]
+    case.cfg = table_writes(bm, p) + [(CTRL, 3)]
+
+    cores = [40 * k + 8 for k in range(4)] + [160 + 40 * k + 8 for k in range(3)]
+    for n in range(8):
+        bins = [n % 2] * CELLS_PER_BLOCK
+        for k, core in enumerate(cores):
+            cell = core + rng.randrange(24)
+            if cell < CELLS_PER_BLOCK:
+                bins[cell] = 2 + (n + k) % len(marks)
+        case.bins += bin_beats(bins, n % 2)
+    return case
+
+
 def ties():
     rng = random.Random(105)
     case = Case("ties")
@@ -267,8 +343,8 @@ def tables(name, changes):
 
 
 def all_cases():
-    cases = [workload(), stalls(), lengths(), classmap(), ties(), reset_before(), reset_after(),
-             tables("tables_a", []), tables("tables_b", TABLE_CHANGES)]
+    cases = [workload(), stalls(), lengths(), classmap(), classmap_blocks(), ties(), reset_before(), reset_after(),
+             tables("tables_a", []), tables("tables_b", TABLE_CHANGES), detector()]
     by_name = {case.name: case for case in cases}
     assert by_name["tables_a"].bins == by_name["tables_b"].bins
     assert by_name["tables_a"].expected()[2] != by_name["tables_b"].expected()[2]
