@@ -3,8 +3,8 @@
 module cmc_tb;
 
   // SIZES
-  localparam int PRG_DEPTH = 4096;
-  localparam int LVL_DEPTH = 8192;
+  localparam int PRG_DEPTH = 32768;
+  localparam int LVL_DEPTH = 65536;
   localparam int BIN_DEPTH = 40960;
   localparam int RD_DEPTH = 32768;
   localparam int CFG_DEPTH = 1024;
@@ -110,6 +110,7 @@ module cmc_tb;
   string test_name = "";
   int    seed = 0;
   logic  gaps_on = 1'b0;
+  logic  long_stalls = 1'b0;              // rd_out refused for hundreds of cycles, idle gaps between bin packets
   real   period_ns = 8.51;
   int    failures = 0;
   logic  powered = 1'b0;                  // power-up reset done, reset checks armed
@@ -443,6 +444,7 @@ module cmc_tb;
   int          bin_index = 0;
   logic        bin_offer = 1'b0;
   logic [31:0] bin_random = 32'h2;
+  int          bin_hold = 0;              // idle cycles left after a tlast
 
   assign bin_in_tvalid = bin_offer & rst_n;
 
@@ -451,15 +453,21 @@ module cmc_tb;
     if (!rst_n) begin
       bin_offer <= 1'b0;
       bin_index <= 0;
+      bin_hold <= 0;
     end else begin
       next = bin_index;
       if (bin_offer && bin_in_tready)
         next = bin_index + 1;
       bin_index <= next;
       bin_random <= xorshift(bin_random);
+      if (long_stalls && bin_offer && bin_in_tready && bin_in_tlast)
+        bin_hold <= 40 + int'(bin_random[22:16]);
+      else if (bin_hold > 0)
+        bin_hold <= bin_hold - 1;
       if (bin_offer && !bin_in_tready)
         bin_offer <= 1'b1;
-      else if (next < bin_end && !(gaps_on && bin_random[2:0] < 3'd2)) begin
+      else if (next < bin_end && bin_hold == 0 && !(long_stalls && bin_offer && bin_in_tlast)
+               && !(gaps_on && bin_random[2:0] < 3'd2)) begin
         bin_offer <= 1'b1;
         {bin_in_tlast, bin_in_tuser, bin_in_tdata} <= bin_beat[next];
       end else
@@ -473,6 +481,7 @@ module cmc_tb;
   logic        rd_ready = 1'b0;
   int          lvl_stall = 0;
   int          rd_stall = 0;
+  int          rd_run = 0;
   logic [31:0] lvl_random = 32'h3;
   logic [31:0] rd_random = 32'h4;
 
@@ -501,9 +510,22 @@ module cmc_tb;
     if (!rst_n) begin
       rd_ready <= 1'b0;
       rd_stall <= 0;
+      rd_run <= 0;
     end else begin
       rd_random <= xorshift(rd_random);
-      if (!gaps_on)
+      if (long_stalls) begin
+        if (rd_stall > 0) begin
+          rd_ready <= 1'b0;
+          rd_stall <= rd_stall - 1;
+        end else if (rd_run > 0) begin
+          rd_ready <= 1'b1;
+          rd_run <= rd_run - 1;
+        end else begin
+          rd_ready <= 1'b0;
+          rd_stall <= 100 + int'(rd_random[8:0]);
+          rd_run <= 20 + int'(rd_random[15:9]);
+        end
+      end else if (!gaps_on)
         rd_ready <= 1'b1;
       else if (rd_stall > 0) begin
         rd_ready <= 1'b0;
@@ -961,6 +983,30 @@ module cmc_tb;
     wait_streams(name);
   endtask
 
+  // The read sink refuses for 100 to 611 cycles at a time, so both corner turns fill and the input waits
+  // at the overlap rows. Read packets of the case are replayed under its own tables, with idle gaps between them.
+  task automatic test_stalls();
+    int first;
+    test_stream_case("stalls");
+    first = rd_packet;
+    gaps_on = 1'b0;
+    long_stalls = 1'b1;
+    append_read_packets("stalls", '{1, 4, 0, 5, 2, 7, 3});
+    wait_streams("stalls under long sink stalls");
+    if (rd_packet - first != 7)
+      fail($sformatf("%0d read packets replayed under long stalls, expected 7", rd_packet - first));
+    long_stalls = 1'b0;
+  endtask
+
+  // Every valid bit in turn, from reset with the SRAM contents of the first case kept
+  task automatic test_classmap();
+    test_stream_case("classmap");
+    pulse_clk_reset(200.0);
+    load_streams("classmap_blocks", -1, -1, 1'b0);
+    apply_cfg("classmap_blocks");
+    wait_streams("classmap_blocks");
+  endtask
+
   task automatic test_workload();
     real rate;
     real sum;
@@ -1359,7 +1405,7 @@ module cmc_tb;
     logic [31:0] pattern;
     logic error;
     int cycles;
-    logic [11:0] unused [8];
+    logic [11:0] unused [10];
 
     power_up(200.0);
 
@@ -1416,7 +1462,7 @@ module cmc_tb;
     apb_expect(CLKRST, 32'h2, "CLKRST after clearing");
 
     // unused addresses
-    unused = '{12'h018, 12'h01C, 12'h100, 12'h3FC, 12'h640, 12'h800, 12'hC00, 12'hFFC};
+    unused = '{12'h018, 12'h01C, 12'h05C, 12'h100, 12'h23C, 12'h3FC, 12'h640, 12'h800, 12'hC00, 12'hFFC};
     foreach (unused[i]) begin
       apb_access(1'b1, unused[i], 32'hFFFF_FFFF, rdata, error, cycles);
       if (error)
@@ -1426,8 +1472,16 @@ module cmc_tb;
         fail($sformatf("unused %03h reads %08h with pslverr %0d", unused[i], rdata, error));
     end
     apb_expect(CTRL, 32'h0, "CTRL after writes to unused addresses");
-    apb_expect(bm_address(0, 0), 32'h3, "BM[0][0] after writes to unused addresses");
-    apb_expect(p_address(0, 0), 32'h5, "P[0][0] after writes to unused addresses");
+
+    // A read or a write elsewhere must leave every entry as written, including those read back already.
+    for (int b = 0; b < 16; b++)
+      for (int l = 0; l < 8; l++)
+        apb_expect(bm_address(b, l), (b == 2 && l == 5) ? 32'h11 : (7 * (8 * b + l) + 3) & 31,
+                   $sformatf("BM[%0d][%0d] read again after other accesses", b, l));
+    for (int s = 0; s < 4; s++)
+      for (int g = 0; g < 4; g++)
+        apb_expect(p_address(s, g), (11 * (4 * s + g) + 5) & 31,
+                   $sformatf("P[%0d][%0d] read again after other accesses", s, g));
 
     // rst_n restores the tables and records itself in CLKRST
     fork
@@ -1577,6 +1631,12 @@ module cmc_tb;
     apply_cfg("tables_b");
     load_streams("tables_b", -1, -1, 1'b1);
     wait_streams("tables_b");
+
+    // final state of each lane
+    pulse_clk_reset(200.0);
+    load_streams("detector", -1, -1, 1'b0);
+    apply_cfg("detector");
+    wait_streams("detector");
   endtask
 
   // CLK STOPPED
@@ -1823,7 +1883,7 @@ module cmc_tb;
     pt_history[0] = '0;
     pt_history[1] = '0;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    if (test_name == "lengths")
+    if (test_name == "lengths" || test_name == "classmap")
       watchdog_ns = 2.0e6;
     fork
       begin
@@ -1835,9 +1895,9 @@ module cmc_tb;
 
     case (test_name)
       "workload": test_workload();
-      "stalls": test_stream_case("stalls");
+      "stalls": test_stalls();
       "lengths": test_lengths();
-      "classmap": test_stream_case("classmap");
+      "classmap": test_classmap();
       "ties": test_stream_case("ties");
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
