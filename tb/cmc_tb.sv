@@ -110,7 +110,7 @@ module cmc_tb;
   string test_name = "";
   int    seed = 0;
   logic  gaps_on = 1'b0;
-  logic  long_stalls = 1'b0;              // rd_out refused for hundreds of cycles, idle gaps between bin packets
+  logic  long_stalls = 1'b0;              // rd_out stalled after a packet's first word, bin packets kept apart
   real   period_ns = 8.51;
   int    failures = 0;
   logic  powered = 1'b0;                  // power-up reset done, reset checks armed
@@ -461,7 +461,7 @@ module cmc_tb;
       bin_index <= next;
       bin_random <= xorshift(bin_random);
       if (long_stalls && bin_offer && bin_in_tready && bin_in_tlast)
-        bin_hold <= 40 + int'(bin_random[22:16]);
+        bin_hold <= 120 + int'(bin_random[22:16]);
       else if (bin_hold > 0)
         bin_hold <= bin_hold - 1;
       if (bin_offer && !bin_in_tready)
@@ -481,7 +481,6 @@ module cmc_tb;
   logic        rd_ready = 1'b0;
   int          lvl_stall = 0;
   int          rd_stall = 0;
-  int          rd_run = 0;
   logic [31:0] lvl_random = 32'h3;
   logic [31:0] rd_random = 32'h4;
 
@@ -510,21 +509,17 @@ module cmc_tb;
     if (!rst_n) begin
       rd_ready <= 1'b0;
       rd_stall <= 0;
-      rd_run <= 0;
     end else begin
       rd_random <= xorshift(rd_random);
       if (long_stalls) begin
-        if (rd_stall > 0) begin
+        if (rd_out_tvalid && rd_out_tready && rd_packet_words == 0) begin
+          rd_ready <= 1'b0;
+          rd_stall <= 300 + int'(rd_random[7:0]);
+        end else if (rd_stall > 0) begin
           rd_ready <= 1'b0;
           rd_stall <= rd_stall - 1;
-        end else if (rd_run > 0) begin
+        end else
           rd_ready <= 1'b1;
-          rd_run <= rd_run - 1;
-        end else begin
-          rd_ready <= 1'b0;
-          rd_stall <= 100 + int'(rd_random[8:0]);
-          rd_run <= 20 + int'(rd_random[15:9]);
-        end
       end else if (!gaps_on)
         rd_ready <= 1'b1;
       else if (rd_stall > 0) begin
@@ -983,15 +978,17 @@ module cmc_tb;
     wait_streams(name);
   endtask
 
-  // The read sink refuses for 100 to 611 cycles at a time, so both corner turns fill and the input waits
-  // at the overlap rows. Read packets of the case are replayed under its own tables, with idle gaps between them.
+  // The read sink stalls for 300 to 555 cycles after the first word of each packet, so both corner turns fill
+  // and the input waits at the overlap rows. Bin packets are 120 to 247 cycles apart, so after a 1-block packet
+  // the lanes idle and the next packet's first group starts its slot while both output banks are full. The
+  // 3-block packet goes first so that the 1-block packets begin in output bank 1.
   task automatic test_stalls();
     int first;
     test_stream_case("stalls");
     first = rd_packet;
     gaps_on = 1'b0;
     long_stalls = 1'b1;
-    append_read_packets("stalls", '{1, 4, 0, 5, 2, 7, 3});
+    append_read_packets("stalls", '{2, 7, 3, 5, 1, 4, 0});
     wait_streams("stalls under long sink stalls");
     if (rd_packet - first != 7)
       fail($sformatf("%0d read packets replayed under long stalls, expected 7", rd_packet - first));
