@@ -980,15 +980,16 @@ module cmc_tb;
 
   // The read sink stalls for 300 to 555 cycles after the first word of each packet, so both corner turns fill
   // and the input waits at the overlap rows. Bin packets are 120 to 247 cycles apart, so after a 1-block packet
-  // the lanes idle and the next packet's first group starts its slot while both output banks are full. The
-  // 3-block packet goes first so that the 1-block packets begin in output bank 1.
+  // the lanes idle and the next packet's first group starts while the last two groups still wait for the sink.
+  // The stalls case ends on an even number of groups, and its 3-block packet (five groups) sits between the two
+  // 1-block packets, so that they start after an even and after an odd number of groups.
   task automatic test_stalls();
     int first;
     test_stream_case("stalls");
     first = rd_packet;
     gaps_on = 1'b0;
     long_stalls = 1'b1;
-    append_read_packets("stalls", '{2, 7, 3, 5, 1, 4, 0});
+    append_read_packets("stalls", '{7, 2, 3, 5, 1, 4, 0});
     wait_streams("stalls under long sink stalls");
     if (rd_packet - first != 7)
       fail($sformatf("%0d read packets replayed under long stalls, expected 7", rd_packet - first));
