@@ -237,8 +237,7 @@ def classmap_blocks():
         add(1, block, vertical=True)
 
     everything = 65
-    kept = replay(case, everything, changed_blocks)
-    assert len(kept) >= 400 and {25, 392, 499} <= kept, len(kept)
+    assert set(range(512)) - set(errored) <= replay(case, everything, changed_blocks)
     assert replay(case, everything, lambda model, packet: set(errored) <= changed_blocks(model, packet, errored))
     for n in range(len(errored)):
         index = everything + 1 + len(rewritten) + n
