@@ -124,7 +124,8 @@ says whether that test or run exists and passes on the design as it stands
      - A valid bit and a pending bit for each block. A write-back clears a
        block's valid bit at its first write, and a clean end turns pending
        blocks valid. A change of channel clears all.
-     - bench ``classmap`` (abort then retry) and ``reset_clk``
+     - bench ``classmap`` (abort then retry, and every block's valid bit
+       against errored and rewritten neighbours) and ``reset_clk``
      - passes
    * - C3
      - After a timeout, a new access reused the handshake that was still in
