@@ -159,6 +159,20 @@ intended. ``make fill-bound`` ran beside it, with all 890,054 fill shapes tied t
 With the fill tied, setup at slow loses 69 ps against sign-off's +0.129 ns, on the same path as without
 it, against 80 ps in signoff_13: the denser Metal2 fill stays off the critical nets.
 
+Bench after sign-off
+--------------------
+
+After this sign-off run the bench gained tests for survivors of the second mutant draw (runs/bench_2.rst),
+with the RTL unchanged. With that bench, ``make bench`` at ``b876b57`` and ``signoff run --only gatesim,bench``
+on this build's synthesised and final netlists passed::
+
+    PASS  bench        16 of 16 items passed, 33 s
+    PASS  coverage     3 of 3 items passed, 38 s
+    PASS  mutants      2 of 2 items passed, 223 s
+    PASS  gatesim      24 of 24 items passed, 150 s
+
+The two survivors of sign-off's own draw are the lost-reset mutants of runs/bench_1.rst, as before.
+
 Extra DRC rules
 ---------------
 
