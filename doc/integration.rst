@@ -171,10 +171,9 @@ mV) on ``VDD``, with the worst grid current at 0.453 of the technology LEF's lim
 segment on ``VSS`` (``make check-current``). The chip's TopMetal2 straps of each net must cross the block at a pitch of at
 most 1,837 um, the length of the TopMetal1 straps, so that each net crosses every strap of its own at
 least once wherever the grid lies. Fed that way, at worst by one row of each net at an end of the
-straps, the block drops at most 1.97% (1.966% on ``VDD`` fed at the north end, with the grid currents
-at 0.461 of their limit, on the database of signoff_10, with the same grid and an older netlist), and
-1.03% of the specification's 3% is left for the chip's own grid. This feed was not analysed again on
-release 1.3. A finer grid leaves more: with both nets every 200 um the block dropped 0.173%
+straps, the block drops at most 2.00% (2.003% on ``VDD`` fed at the north end, with the grid currents
+at 0.716 of their limit, runs/signoff_14.rst), and 1.0% of the specification's 3% is left for the chip's
+own grid. A finer grid leaves more: with both nets every 200 um the block dropped 0.173%
 (run feed_1, on the database of signoff_7). Every crossing carries at most about 2.6 mA, within the
 10 mA of one TopVia2 cut.
 
@@ -395,8 +394,8 @@ Left to the chip, or not checked
   release 1.2's layout (run drc_extra_4: 862 rules of the main and extra decks, no marker, in 2 h 19
   min), but on release 1.1's GDS tile 0 (the front-end extra rules of wells, Activ, gate poly, implants
   and contacts) and tile 4 (latch-up) never ended (runs drc_extra_2 and drc_extra_3).
-- The drop with the block fed only from a TopMetal2 grid, which was last analysed on the database of
-  signoff_10 (Supplies).
+- The TopMetal2 straps and TopVia2 cuts of the chip's grid, which the feed analysis holds at the ideal
+  supply (Supplies).
 - The inside of the SRAMs, which DRC takes as black boxes from the kit, checking only their pins and
   the spacing to their metal.
 - Spacing between block and chip shapes across the outline, which only the chip's DRC sees.

@@ -159,6 +159,39 @@ intended. ``make fill-bound`` ran beside it, with all 890,054 fill shapes tied t
 With the fill tied, setup at slow loses 69 ps against sign-off's +0.129 ns, on the same path as without
 it, against 80 ps in signoff_13: the denser Metal2 fill stays off the critical nets.
 
+Supply feed
+-----------
+
+The end-fed runs of runs/feed_1.rst were repeated on this database (``make feed-analysis FEED_PITCH=3675``
+with ``FEED_OFFSET`` at each end of the straps), from 11:01 to 11:50 UTC beside the extra-rule DRC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD row
+     - VSS row
+     - VDD drop (%)
+     - VSS drop (%)
+     - Current ratio
+   * - feed_3675_at_3.56
+     - south end
+     - north end
+     - 1.085
+     - 1.820
+     - 0.716
+   * - feed_3675_at_1841.06
+     - north end
+     - south end
+     - 2.003
+     - 1.057
+     - 0.679
+
+The worst drop is 24 mV at ``clkbuf_3_6__f_gen_lane[0].u_lane.gen_bank[0].decision_clk`` near the south
+edge, against 1.970% in signoff_10, so a chip grid that crosses every strap with each net once leaves 1.0%
+of the 3% for its own drop. The worst current ratio lies on a cell's Metal1 supply pin in both runs
+(0.1861 mA against 0.26 mA in the first), and TopMetal1 stays at 0.07 of its limit.
+
 Bench after sign-off
 --------------------
 
@@ -185,6 +218,5 @@ Not checked
 - TopMetal2's density, the 'tool:' row; ``make check-final`` finds no TopMetal2 shape in the block.
 - No release run (``signoff run --release``) was made: it admits no open item, and the TopMetal2 row is
   open.
-- The drop with the block fed from a TopMetal2 grid (runs/feed_1.rst) was not analysed again.
 - The build went on by hand from the saved stages of signoff_13, as above, and not from an empty
   ``build/``.
