@@ -179,8 +179,9 @@ says whether that test or run exists and passes on the design as it stands
        since its parts together need about 30 GB.
      - run drc_extra_4 (all six tiles, the main rules and density ended in
        2 h 19 min on a GDS with release 1.2's layout, no marker; only the
-       TopMetal2 row of H1 fails)
-     - passes for release 1.2; not run on release 1.3, whose layout is new
+       TopMetal2 row of H1 fails); run signoff_14 (the same on release
+       1.3's GDS, 1 h 6 min)
+     - passes
    * - H3
      - ``bin_in_tready`` is combinational from several registers, and its one
        Liberty clock-to-output, from the latest path, was read by the chip's

@@ -389,11 +389,10 @@ Left to the chip, or not checked
 --------------------------------
 
 - TopMetal2 density (Metal fill), and Activ density for release 1.1, which has no decap cells.
-- The kit's extra DRC rules on the candidate's GDS, which were not run. Sign-off leaves them out of a
-  design of over 10,000 cells, and the block has 68,634 placed cells. They ran to the end on a GDS with
-  release 1.2's layout (run drc_extra_4: 862 rules of the main and extra decks, no marker, in 2 h 19
-  min), but on release 1.1's GDS tile 0 (the front-end extra rules of wells, Activ, gate poly, implants
-  and contacts) and tile 4 (latch-up) never ended (runs drc_extra_2 and drc_extra_3).
+- The kit's extra DRC rules in sign-off's own run. Sign-off leaves them out of a design of over 10,000
+  cells, and the block has 68,634 placed cells, so they run in a configuration of their own
+  (signoff/cmc_extra.toml). On release 1.3's GDS they ended with no marker in 862 rules of the main and
+  extra decks (runs/signoff_14.rst).
 - The TopMetal2 straps and TopVia2 cuts of the chip's grid, which the feed analysis holds at the ideal
   supply (Supplies).
 - The inside of the SRAMs, which DRC takes as black boxes from the kit, checking only their pins and

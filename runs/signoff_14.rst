@@ -209,8 +209,15 @@ The two survivors of sign-off's own draw are the lost-reset mutants of runs/benc
 Extra DRC rules
 ---------------
 
-``signoff run signoff/cmc_extra.toml --only drc -j 4 --out build/signoff/extra14`` started on this GDS at
-10:48 UTC, alone, and had not ended when this was written.
+``signoff run signoff/cmc_extra.toml --only drc -j 4 --out build/signoff/extra14`` ran on this GDS from
+10:48 to 11:54 UTC, beside the supply-feed runs and the bench work, with at most 26 GB of the machine's
+memory in use::
+
+    OPEN  drc          3 of 4 items passed, 3933 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1383.36, 922.24) in cmc [open: tool: ...]
+
+The deck item reads "ran 862 KLayout rules, density". Each of the six extra tiles logged no DRC error, and
+the main, wells and front-end tables ended. Only the TopMetal2 'tool:' row fails, as in the main run.
 
 Not checked
 -----------
