@@ -312,8 +312,9 @@ output carries whole blocks, and ``ERROR[1]`` is set. ``ERROR[1]`` is set two
 or more ``clk`` cycles after the edge that accepts the packet's ``tlast`` beat,
 and before the edge that moves its last ``rd_out`` word.
 
-The lanes run in lock step with no idle cycle between groups, across packet
-boundaries too, so a packet of B blocks takes ``56 * ceil(256 * B / (40 * LANES))``
+While the input keeps up and ``rd_out_tready`` stays 1, the lanes run in lock
+step with no idle cycle between groups, across packet boundaries too, so a
+packet of B blocks takes ``56 * ceil(256 * B / (40 * LANES))``
 cycles. With four lanes that is 2.857 cells per cycle for any multiple of five
 blocks, 2.854 for a whole wordline (512 blocks) and 2.286 for one block. The
 packing of a packet's last group ends earlier the fewer cells that group
