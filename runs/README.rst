@@ -318,7 +318,7 @@ hold figure the worst over all corners.
      - 0
      - 1,353,775
    * - `signoff_14 <signoff_14.rst>`_
-     - release 1.3: signoff_13's build with its last ECO round (two far clock leaves moved up one level), fill stage (Metal2 fill 0.42 um apart) and sign-off run again at ``2ad75cf``; SIGNOFF OPEN on the TopMetal2 'tool:' row alone, check-final passes (clk skew 0.574 ns at slow), hand-off views, fill bound +0.060 ns; extra DRC rules without a marker (1 h 6 min)
+     - release 1.3: signoff_13's build with its last ECO round (two far clock leaves moved up one level), fill stage (Metal2 fill 0.42 um apart) and sign-off run again at ``2ad75cf``; SIGNOFF OPEN on the TopMetal2 'tool:' row alone, check-final passes (clk skew 0.574 ns at slow), hand-off views, fill bound +0.060 ns; extra DRC rules without a marker (1 h 6 min); release run SIGNOFF FAIL on the TopMetal2 row alone, record passing
      - +0.129
      - 0.000
      - +0.033

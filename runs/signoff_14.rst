@@ -219,11 +219,22 @@ memory in use::
 The deck item reads "ran 862 KLayout rules, density". Each of the six extra tiles logged no DRC error, and
 the main, wells and front-end tables ended. Only the TopMetal2 'tool:' row fails, as in the main run.
 
+Release run
+-----------
+
+``signoff run signoff/cmc.toml --release -j 8 --out build/signoff/release14`` ran at ``a3aa83a`` from 12:06
+to 12:39 UTC. A release admits no open item, so the TopMetal2 row fails it, and every other check passes,
+the record among them::
+
+    FAIL  drc          3 of 4 items passed, 1924 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1383.36, 922.24) in cmc [open: tool: ...]
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL cmc (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
 Not checked
 -----------
 
 - TopMetal2's density, the 'tool:' row; ``make check-final`` finds no TopMetal2 shape in the block.
-- No release run (``signoff run --release``) was made: it admits no open item, and the TopMetal2 row is
-  open.
 - The build went on by hand from the saved stages of signoff_13, as above, and not from an empty
   ``build/``.
