@@ -7,7 +7,7 @@ the east, and the buffer manager's 128-bit bus passes through it from north to s
 do is given in the interface note (Interface of Archivolt-CMC), and the floorplan, clocking and timing
 budget in the specification (Archivolt-CMC specification).
 
-The block described here is release 1.3 (``v1.3``), built by run signoff_13 from a clean clone, with
+The block described here is release 1.3 (``v1.3`` on commit ``d13f5cf``), built by run signoff_13 from a clean clone, with
 its last ECO round, fill stage and sign-off run again in run signoff_14 at the flow of commit
 ``2ad75cf``. Sign-off passes every check but TopMetal2's density, which is the chip's layer (Metal
 fill). Release 1.3 repairs two faults of the APB crossing that show only with ``clk`` stopped
