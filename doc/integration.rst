@@ -142,7 +142,7 @@ of run signoff_13, and ``make scan-shift`` flushed every chain on the final netl
 ``test_mode`` and ``scan_en`` at 1 and both clocks in phase at 40 ns (25 MHz). The shift mode is signed
 off at that period on both clocks, with 10 ns outside on every port. ``scan_en`` is free in that mode,
 so its transitions are timed at the 11,438 scan-enable pins of the flops and clock gates against both
-clocks. The least setup slack from it is 13.53 ns at slow and the least hold slack 0.572 ns at fast. Through release 1.2 sign-off held ``scan_en`` at 1 there, and they were not timed.
+clocks. The least setup slack from it is 13.53 ns at slow and the least hold slack 0.572 ns at fast.
 Capture is not a signed-off mode
 of the block, no pattern set comes with it, and the flush simulation had no delays (run record Scan
 shift through the stitched chains).
@@ -204,8 +204,8 @@ TopMetal2  none                                      0%           25%
 
 Densities are sign-off's density check on the release's GDS, and every 800 um window passes the kit's
 local minimum of 25% on Metal1 to Metal5. Metal2 fill goes 0.42 um apart, the kit's minimum, because
-fill keeps clear of the many critical nets in the centre of the block: at 0.6 um the window from (800,
-400) to (1600, 1200) fell to 24.93% in run signoff_13, and it holds 26.99% now. The chip cannot make up
+fill keeps clear of the many critical nets in the centre of the block: the window from (800, 400) to
+(1600, 1200) holds 26.99%. The chip cannot make up
 for a window inside the block, since no chip fill enters the outline.
 
 The rows carry decap cells for Activ. After the last ECO round the fill stage (flow/decap.tcl) fills

@@ -44,13 +44,17 @@ Reset of the ``clk`` domain alone (``rst_n``):
   cycles after it rises. All registers of the ``clk`` domain return to their
   reset values, so both paths are disabled (``CTRL`` is 0) and the tables hold
   their defaults. The class-map tag is cleared. The SRAM contents are kept.
-- An APB access in progress completes with ``pslverr`` and has no effect,
-  unless ``apb_pready`` is already high when ``rst_n`` falls. That access
-  completes normally, with the read data or the write from before the reset.
-- An access whose setup phase starts while ``rst_n`` is low completes with
-  ``pslverr`` at once. One whose setup phase starts within three ``pclk``
-  edges after ``rst_n`` rises completes that way or normally; which of the two
-  is free. Later accesses complete normally.
+- An access to any address but ``CLKRST`` that is in progress when ``rst_n``
+  falls completes with ``pslverr`` and has no effect, unless ``apb_pready``
+  has already risen in its access phase. That access completes as it would
+  without the reset, with the read data or the write from before it.
+- An access to any address but ``CLKRST`` whose setup phase starts while
+  ``rst_n`` is low completes with ``pslverr`` at once. One whose setup phase
+  starts within three ``pclk`` edges after ``rst_n`` rises completes that way
+  or normally; which of the two is free. Later accesses complete normally.
+- An access to ``CLKRST`` completes without ``pslverr`` on the 2nd ``pclk``
+  edge after its setup phase starts, while ``rst_n`` is low too, so software
+  may poll ``CLKRST[1]`` during the reset.
 - ``CLKRST[0]`` is set and stays set until software clears it. It records
   every ``clk``-domain reset that begins after the ``pclk`` side has seen the
   domain up, so it reads 0 after both resets have been released together. A
