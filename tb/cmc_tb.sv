@@ -132,6 +132,7 @@ module cmc_tb;
   endfunction
 
   task automatic finish_run();
+    report_timing();
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -165,12 +166,51 @@ module cmc_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // clk stops low, so it runs again from its first rising edge after clk_run rises
+  real  clk_stopped_ns = -1.0;
+  real  clk_started_ns = 0.0;
+  logic clk_restarting = 1'b0;
+
+  always @(negedge clk_run)
+    clk_stopped_ns = $realtime;
+
+  always @(posedge clk_run)
+    clk_restarting = 1'b1;
+
+  always @(posedge clk)
+    if (clk_restarting) begin
+      clk_started_ns = $realtime;
+      clk_restarting = 1'b0;
+    end
+
   // RESET EVENTS
   real clk_reset_fell_ns = -1.0;
+  real clk_reset_rose_ns = -1.0;
+  real apb_reset_fell_ns = -1.0;
   int  rise_edges = 100;                  // clk edges since rst_n rose, saturating
+  int  rise_pclk_edges = 100;             // pclk edges since rst_n rose, saturating
+  int  presetn_pclk_edges = 100;          // pclk edges since presetn rose, saturating
 
   always @(negedge rst_n)
     clk_reset_fell_ns = $realtime;
+
+  always @(posedge rst_n)
+    clk_reset_rose_ns = $realtime;
+
+  always @(negedge presetn)
+    apb_reset_fell_ns = $realtime;
+
+  always @(posedge pclk or negedge rst_n)
+    if (!rst_n)
+      rise_pclk_edges <= 0;
+    else if (rise_pclk_edges < 100)
+      rise_pclk_edges <= rise_pclk_edges + 1;
+
+  always @(posedge pclk or negedge presetn)
+    if (!presetn)
+      presetn_pclk_edges <= 0;
+    else if (presetn_pclk_edges < 100)
+      presetn_pclk_edges <= presetn_pclk_edges + 1;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -751,12 +791,148 @@ module cmc_tb;
   always @(posedge apb_pready)
     pready_rose_ns = $realtime;
 
+  // STATE AROUND AN ACCESS
+  real  access_start_ns;
+  real  access_setup_end_ns;
+  real  access_end_ns;
+  int   access_start_cycle;               // clk edges before the setup phase starts
+  int   access_end_cycle;
+  logic access_rst_start;                 // rst_n at the start of the setup phase
+  logic access_clk_start;                 // clk_run there and at the pclk edge that ends the setup phase
+  logic access_clk_setup_end;
+  int   access_rise_edges;                // pclk edges since rst_n rose, at the start
+  int   access_presetn_edges;             // pclk edges since presetn rose, at the start
+  real  apb_timeout_ns = -1.0;            // completion of the last time-out still outstanding
+  real  access_timeout_ns;                // the same at the start of the access
+
+  // ACCESS TIME COUNTS
+  int   time_clkrst = 0;
+  int   time_clkrst_reset = 0;            // CLKRST with rst_n low throughout
+  int   time_clkrst_across = 0;           // CLKRST with an rst_n edge inside the access
+  int   time_crossing_7 = 0;              // crossings with clk running, by completing edge
+  int   time_crossing_8 = 0;
+  int   time_crossing_other = 0;
+  int   time_refused_reset = 0;
+  int   time_refused_timeout = 0;
+  int   time_timeout = 0;
+  int   time_weak_fall = 0;
+  int   time_weak_window = 0;
+  int   time_weak_clk = 0;
+  int   time_weak_presetn = 0;
+
+  // A time-out leaves its request outstanding. Once clk runs, the note bounds its end by 7 clk and 6 pclk
+  // cycles, so an access starting later crosses normally, and one starting earlier may still be refused.
+  function automatic real restart_settle_ns();
+    return 7.0 * period_ns + 6.0 * 20.0;
+  endfunction
+
+  always @(posedge clk)
+    if (apb_timeout_ns >= 0.0 && clk_started_ns > apb_timeout_ns && $realtime >= clk_started_ns + restart_settle_ns())
+      apb_timeout_ns = -1.0;
+
+  // Every access is held to the note's access times where the bench's own reset, clock and time-out state
+  // tells which case applies. Where it cannot, the union of the cases that remain is checked instead.
+  task automatic check_access_time(input logic write, input logic [11:0] address, input logic [31:0] rdata,
+                                   input logic error, input int cycles);
+    logic local_access;
+    logic rst_fell;
+    logic rst_rose;
+    logic domain_up;
+    logic timeout_pending;
+    logic clk_steady;
+    logic clk_halted;
+    string name;
+
+    local_access = address[11:2] == CLKRST[11:2];
+    rst_fell = clk_reset_fell_ns > access_start_ns;
+    rst_rose = clk_reset_rose_ns > access_start_ns;
+    domain_up = access_rst_start && access_rise_edges >= 3 && !rst_fell;
+    timeout_pending = access_timeout_ns >= 0.0 && clk_reset_fell_ns < access_timeout_ns &&
+                      apb_reset_fell_ns < access_timeout_ns;
+    clk_steady = access_clk_start && clk_stopped_ns < access_start_ns && !clk_restarting &&
+                 access_start_ns >= clk_started_ns + restart_settle_ns();
+    clk_halted = !access_clk_setup_end && clk_started_ns < access_setup_end_ns && !clk_restarting;
+    name = $sformatf("APB %s of %03h", write ? "write" : "read", address);
+
+    // The two-stage presetn synchronizer lets the slave see an access of the first cycles after presetn
+    // at most one pclk edge late.
+    if (access_presetn_edges < 3) begin
+      time_weak_presetn++;
+      if (local_access && (cycles < 2 || cycles > 3 || error))
+        fail($sformatf("%s after presetn completed on pclk edge %0d with pslverr %0d, outside the 2nd or 3rd without pslverr",
+                       name, cycles, error));
+      if (!local_access && !(error && cycles >= 2 && cycles <= 3) && !(cycles >= 7 && cycles <= 9))
+        fail($sformatf("%s after presetn completed on pclk edge %0d with pslverr %0d, outside at once (2nd or 3rd) and a crossing (7th to 9th)",
+                       name, cycles, error));
+    end else if (local_access) begin
+      time_clkrst++;
+      if (!access_rst_start && !rst_rose)
+        time_clkrst_reset++;
+      else if (rst_fell || rst_rose)
+        time_clkrst_across++;
+      if (cycles != 2 || error)
+        fail($sformatf("%s completed on pclk edge %0d with pslverr %0d, the note gives CLKRST the 2nd edge without pslverr",
+                       name, cycles, error));
+      if (!write && !test_mode && !access_rst_start && !rst_rose && rdata[1] !== 1'b0)
+        fail($sformatf("%s returned %08h with rst_n low throughout, the note gives CLKRST[1] = 0 during the reset",
+                       name, rdata));
+    end else if (!access_rst_start && !rst_rose) begin
+      time_refused_reset++;
+      if (cycles != 2 || !error)
+        fail($sformatf("%s with rst_n low completed on pclk edge %0d with pslverr %0d, the note gives at once (2nd edge) with pslverr",
+                       name, cycles, error));
+    end else if (domain_up && timeout_pending && clk_started_ns <= access_timeout_ns && !clk_restarting) begin
+      time_refused_timeout++;
+      if (cycles != 2 || !error)
+        fail($sformatf("%s behind a time-out completed on pclk edge %0d with pslverr %0d, the note gives at once (2nd edge) with pslverr",
+                       name, cycles, error));
+    end else if (domain_up && timeout_pending && access_start_ns < clk_started_ns + restart_settle_ns()) begin
+      time_weak_window++;
+      if (!(cycles == 2 && error) && cycles != 7 && cycles != 8)
+        fail($sformatf("%s while a time-out may be outstanding completed on pclk edge %0d with pslverr %0d, outside at once (2nd) and a crossing (7th or 8th)",
+                       name, cycles, error));
+    end else if (domain_up && clk_steady) begin
+      if (cycles == 7)
+        time_crossing_7++;
+      else if (cycles == 8)
+        time_crossing_8++;
+      else
+        time_crossing_other++;
+      if (cycles != 7 && cycles != 8)
+        fail($sformatf("%s completed on pclk edge %0d, the note gives the 7th or 8th for a clk-domain access with clk running",
+                       name, cycles));
+    end else if (domain_up && clk_halted) begin
+      time_timeout++;
+      if (cycles != 66 || !error)
+        fail($sformatf("%s with clk stopped completed on pclk edge %0d with pslverr %0d, the note gives a time-out on the 66th with pslverr",
+                       name, cycles, error));
+    end else if (domain_up) begin
+      time_weak_clk++;
+      if (cycles > 66)
+        fail($sformatf("%s with clk stopped or started inside it completed on pclk edge %0d, after the note's time-out on the 66th",
+                       name, cycles));
+    end else if (access_rst_start && access_rise_edges >= 3 && rst_fell && clk_steady) begin
+      time_weak_fall++;
+      if (cycles < 2 || cycles > 8)
+        fail($sformatf("%s cut by rst_n completed on pclk edge %0d, outside the 2nd to the 8th",
+                       name, cycles));
+    end else begin
+      time_weak_window++;
+      if (!(cycles == 2 && error) && cycles != 7 && cycles != 8)
+        fail($sformatf("%s at the release of rst_n completed on pclk edge %0d with pslverr %0d, outside at once (2nd) and a crossing (7th or 8th)",
+                       name, cycles, error));
+    end
+
+    if (!local_access && error && cycles >= 64)
+      apb_timeout_ns = access_end_ns;
+  endtask
+
   // The APB master resets with presetn, so it drops the access at once and reports it aborted.
   // cycles counts pclk edges from the start of the setup phase to the completing edge (2 without wait states).
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error, output int cycles);
-    real start_ns;
     logic [2:0] ctrl_before;
+    real ready_since_ns;
     rdata = '0;
     error = 1'b0;
     cycles = 0;
@@ -769,7 +945,13 @@ module cmc_tb;
     apb_pwdata <= wdata;
     apb_select <= 1'b1;
     apb_enable <= 1'b0;
-    start_ns = $realtime;
+    access_start_ns = $realtime;
+    access_start_cycle = cycle;
+    access_rst_start = rst_n;
+    access_clk_start = clk_run;
+    access_rise_edges = rise_pclk_edges;
+    access_presetn_edges = presetn_pclk_edges;
+    access_timeout_ns = apb_timeout_ns;
     apb_active = 1'b1;
     apb_cycle = 0;
     ctrl_before = ctrl_value;
@@ -783,9 +965,11 @@ module cmc_tb;
         apb_aborted = 1'b1;
         break;
       end
-      if (cycles == 1)
+      if (cycles == 1) begin
         apb_enable <= 1'b1;
-      else if (apb_pready)
+        access_setup_end_ns = $realtime;
+        access_clk_setup_end = clk_run;
+      end else if (apb_pready)
         break;
       if (cycles > 200) begin
         fail($sformatf("APB access to %03h never completed", address));
@@ -795,11 +979,18 @@ module cmc_tb;
     apb_select <= 1'b0;
     apb_enable <= 1'b0;
     apb_active = 1'b0;
+    access_end_ns = $realtime;
+    access_end_cycle = cycle;
     if (!apb_aborted) begin
       rdata = apb_prdata;
       error = apb_pslverr;
-      if (clk_reset_fell_ns > start_ns && pready_rose_ns > clk_reset_fell_ns && !error)
+
+      // rst_n falling before pready has risen in the access phase refuses every address but CLKRST
+      ready_since_ns = (pready_rose_ns > access_setup_end_ns) ? pready_rose_ns : access_setup_end_ns;
+      if (address[11:2] != CLKRST[11:2] && clk_reset_fell_ns > access_start_ns && clk_reset_fell_ns < ready_since_ns
+          && !error)
         fail($sformatf("access to %03h in progress at rst_n completed without pslverr", address));
+      check_access_time(write, address, rdata, error, cycles);
     end
     if (write && address[11:2] == 0) begin
       if (!apb_aborted && !error)
@@ -1225,6 +1416,40 @@ module cmc_tb;
 
     apply_cfg("reset_after");
     wait_streams("reset_after");
+
+    // CLKRST polled across the fall of rst_n, while it is low and across its rise
+    for (int k = 0; k < 2; k++) begin
+      fork
+        apb_access(1'b0, CLKRST, '0, rdata, error, cycles);
+        begin
+          @(posedge pclk);
+          repeat (k)
+            @(posedge pclk);
+          #7.0;
+          rst_n = 1'b0;
+          fell_ns = $realtime;
+          clear_streams();
+        end
+      join
+      while ($realtime < fell_ns + 150.0) begin
+        apb_access(1'b0, CLKRST, '0, rdata, error, cycles);
+        apb_access(1'b1, CLKRST, 32'h1, rdata, error, cycles);
+      end
+      fork
+        apb_access(1'b0, CLKRST, '0, rdata, error, cycles);
+        begin
+          @(posedge pclk);
+          repeat (k)
+            @(posedge pclk);
+          #7.0;
+          rst_n = 1'b1;
+        end
+      join
+      repeat (4)
+        apb_access(1'b0, CLKRST, '0, rdata, error, cycles);
+      apb_expect(CLKRST, 32'h3, "CLKRST after polls across rst_n");
+      apb_write(CLKRST, 32'h1);
+    end
   endtask
 
   // presetn alone in mid-access while both paths run
@@ -1863,6 +2088,18 @@ module cmc_tb;
         $display("%s path: CTRL write done on clk edge %0d after psel rose", path_name, first_done);
     end
     apb_expect(ERROR, 32'h0, "ERROR after the clk stop trials");
+  endtask
+
+  // TIMING FIGURES
+  task automatic report_timing();
+    $display("APB access times: CLKRST on the 2nd edge %0d (%0d with rst_n low, %0d across an rst_n edge)",
+             time_clkrst, time_clkrst_reset, time_clkrst_across);
+    $display("APB access times: crossings on the 7th edge %0d, on the 8th %0d, on others %0d",
+             time_crossing_7, time_crossing_8, time_crossing_other);
+    $display("APB access times: at once in reset %0d, at once behind a time-out %0d, time-outs on the 66th %0d",
+             time_refused_reset, time_refused_timeout, time_timeout);
+    $display("APB access times: weaker bounds at an rst_n fall %0d, at a release %0d, with clk stopped or started inside %0d, after presetn %0d",
+             time_weak_fall, time_weak_window, time_weak_clk, time_weak_presetn);
   endtask
 
   // MAIN
