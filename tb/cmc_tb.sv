@@ -703,6 +703,45 @@ module cmc_tb;
     end
   end
 
+  // DRAIN BETWEEN PROGRAM PACKETS
+  localparam int DRAIN_LIMIT = 48;        // the note's 46 cycles plus one beat period
+  int   prg_taken = 0;                    // program packets whose tlast was accepted
+  logic drain_open = 1'b0;                // a packet's last level beat moved, the next one's first not yet
+  logic drain_held = 1'b0;                // next packet waiting and lvl_out_tready 1 since then
+  int   drain_from = 0;
+  int   drain_checks = 0;
+  int   drain_largest = 0;
+
+  always @(posedge clk or negedge rst_n) begin : drain_checker
+    logic waiting;
+    if (!rst_n) begin
+      prg_taken <= 0;
+      drain_open <= 1'b0;
+      drain_held <= 1'b0;
+    end else begin
+      if (prg_in_tvalid && prg_in_tready && prg_in_tlast)
+        prg_taken <= prg_taken + 1;
+      waiting = (prg_in_tvalid || prg_taken > lvl_packet) && lvl_out_tready && ctrl_value[0] && !ctrl_value[2];
+      if (drain_open && lvl_out_tvalid && lvl_out_tready) begin
+        if (drain_held) begin
+          drain_checks++;
+          if (cycle - drain_from > drain_largest)
+            drain_largest = cycle - drain_from;
+          if (cycle - drain_from > DRAIN_LIMIT)
+            fail($sformatf("level packet %0d started %0d cycles after the last beat of the one before, the note's drain bound is 46 + 2 = %0d",
+                           lvl_packet, cycle - drain_from, DRAIN_LIMIT));
+        end
+        drain_open <= 1'b0;
+      end else if (drain_open && !waiting)
+        drain_held <= 1'b0;
+      if (lvl_out_tvalid && lvl_out_tready && lvl_out_tlast) begin
+        drain_open <= 1'b1;
+        drain_held <= 1'b1;
+        drain_from <= cycle;
+      end
+    end
+  end
+
   // STREAM RULES
   logic [2:0] ctrl_value = 3'b000;        // bit 2 set while a CTRL write is under way
   logic       lvl_hold = 1'b0;
@@ -2100,6 +2139,8 @@ module cmc_tb;
              time_refused_reset, time_refused_timeout, time_timeout);
     $display("APB access times: weaker bounds at an rst_n fall %0d, at a release %0d, with clk stopped or started inside %0d, after presetn %0d",
              time_weak_fall, time_weak_window, time_weak_clk, time_weak_presetn);
+    $display("program drain: %0d packet boundaries with the next packet waiting, largest gap %0d cycles (bound %0d)",
+             drain_checks, drain_largest, DRAIN_LIMIT);
   endtask
 
   // MAIN
