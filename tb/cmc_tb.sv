@@ -742,6 +742,169 @@ module cmc_tb;
     end
   end
 
+  // ERROR TIMING
+  // Each ERROR bit is known clear (0), set by a length error that is on its way (1), or unknown after a
+  // clear that may have met the error (2). Only a single error after a known clear bounds the early side.
+  int  error_state [2];
+  logic error_single [2];
+  real error_taken_ns [2];                // edge that accepted the errored packet's tlast
+  real error_sent_ns [2];                 // edge that moved its last output beat
+  int  error_packet [2];
+  int  prg_in_words = 0;
+  int  bin_in_beats = 0;
+  int  bin_taken = 0;
+  int  error_clear_checks [2];            // reads in which the bit had to be clear
+  int  error_set_checks [2];              // reads in which it had to be set
+  real error_set_margin [2];              // least start after the setting bound among those
+
+  initial
+    for (int b = 0; b < 2; b++) begin
+      error_state[b] = 0;
+      error_sent_ns[b] = -1.0;
+      error_clear_checks[b] = 0;
+      error_set_checks[b] = 0;
+      error_set_margin[b] = 1.0e9;
+    end
+
+  task automatic note_error_taken(input int b, input int packet);
+    error_single[b] = error_state[b] == 0;
+    error_state[b] = 1;
+    error_taken_ns[b] = $realtime;
+    error_sent_ns[b] = -1.0;
+    error_packet[b] = packet;
+  endtask
+
+  // ERROR[0] is set by 3 cycles after the last level beat, ERROR[1] before the edge of the last rd_out word.
+  function automatic real error_due_ns(input int b);
+    return (b == 0) ? error_sent_ns[b] + 3.0 * period_ns : error_sent_ns[b] - period_ns;
+  endfunction
+
+  // A read that ends this soon after the tlast edge samples before ERROR[0] (after that edge) or ERROR[1]
+  // (two or more cycles after it) can be set.
+  function automatic real error_early_ns(input int b);
+    return (b == 0) ? error_taken_ns[b] + period_ns : error_taken_ns[b] + 3.0 * period_ns;
+  endfunction
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      prg_in_words = 0;
+      bin_in_beats = 0;
+      bin_taken = 0;
+      error_state[0] = 0;
+      error_state[1] = 0;
+    end else begin
+      if (prg_in_tvalid && prg_in_tready) begin
+        if (prg_in_tlast) begin
+          if ((prg_in_words + 1) % 23 != 0)
+            note_error_taken(0, prg_taken);
+          prg_in_words = 0;
+        end else
+          prg_in_words++;
+      end
+      if (bin_in_tvalid && bin_in_tready) begin
+        if (bin_in_tlast) begin
+          if ((bin_in_beats + 1) % 32 != 0)
+            note_error_taken(1, bin_taken);
+          bin_in_beats = 0;
+          bin_taken++;
+        end else
+          bin_in_beats++;
+      end
+      if (lvl_out_tvalid && lvl_out_tready && lvl_out_tlast && error_state[0] != 0 && lvl_packet == error_packet[0])
+        error_sent_ns[0] = $realtime;
+      if (rd_out_tvalid && rd_out_tready && rd_out_tlast && error_state[1] != 0 && rd_packet == error_packet[1])
+        error_sent_ns[1] = $realtime;
+    end
+
+  task automatic note_error_clear(input logic [1:0] bits);
+    for (int b = 0; b < 2; b++)
+      if (bits[b]) begin
+        if (error_state[b] == 0 || error_sent_ns[b] >= 0.0 && error_due_ns(b) < access_start_ns)
+          error_state[b] = 0;
+        else
+          error_state[b] = 2;
+      end
+  endtask
+
+  task automatic check_error_time(input logic [31:0] rdata);
+    logic must_clear;
+    logic must_set;
+    for (int b = 0; b < 2; b++) begin
+      must_clear = error_state[b] == 0 ||
+                   error_state[b] == 1 && error_single[b] && access_end_ns <= error_early_ns(b);
+      must_set = error_state[b] == 1 && error_sent_ns[b] >= 0.0 && access_start_ns > error_due_ns(b);
+      if (must_clear) begin
+        error_clear_checks[b]++;
+        if (rdata[b] !== 1'b0)
+          fail($sformatf("ERROR[%0d] reads 1 before the note lets a length error set it", b));
+      end
+      if (must_set) begin
+        error_set_checks[b]++;
+        if (access_start_ns - error_due_ns(b) < error_set_margin[b])
+          error_set_margin[b] = access_start_ns - error_due_ns(b);
+        if (rdata[b] !== 1'b1)
+          fail($sformatf("ERROR[%0d] reads 0 in a read started %0.1f ns after the note's latest setting edge", b,
+                         access_start_ns - error_due_ns(b)));
+      end
+    end
+  endtask
+
+  // STATUS TIMING
+  // STATUS[1:0] that the note gives after each clk edge, with a mask of the bits that it leaves free there.
+  // A read may sample any clk edge between the start of its setup phase and its completion.
+  localparam int STATUS_DEPTH = 4096;
+  logic [1:0] status_after [STATUS_DEPTH];
+  logic [1:0] status_free [STATUS_DEPTH];
+  int         prg_closed_cycle = -10;
+  int         status_checks [2];
+  int         status_busy_checks [2];         // those in which the bit had to be 1
+  int         status_drained_checks = 0;
+
+  initial
+    for (int i = 0; i < STATUS_DEPTH; i++)
+      status_free[i] = 2'b11;
+
+  always @(posedge clk)
+    if (lvl_out_tvalid && lvl_out_tready && lvl_out_tlast)
+      prg_closed_cycle <= cycle;
+
+  always @(negedge clk) begin : status_history
+    int edge_index;
+    edge_index = cycle - 1;
+    if (edge_index >= 0) begin
+      status_after[edge_index % STATUS_DEPTH] = {rd_inflight > 0, prg_inflight > 0};
+      status_free[edge_index % STATUS_DEPTH] = {1'b0, prg_inflight == 0 && edge_index - prg_closed_cycle <= 1};
+    end
+  end
+
+  task automatic check_status_time(input logic [31:0] rdata);
+    int first;
+    int last;
+    logic known;
+    logic value;
+    first = access_start_cycle - 1;
+    last = access_end_cycle - 2;
+    if (first < 0 || last < first || last - first >= STATUS_DEPTH)
+      return;
+    if (!rst_n || !access_rst_start || access_rise_edges < 3 || clk_reset_fell_ns > access_start_ns)
+      return;
+    for (int b = 0; b < 2; b++) begin
+      known = 1'b1;
+      value = status_after[first % STATUS_DEPTH][b];
+      for (int i = first; i <= last; i++)
+        if (status_free[i % STATUS_DEPTH][b] !== 1'b0 || status_after[i % STATUS_DEPTH][b] !== value)
+          known = 1'b0;
+      if (known) begin
+        status_checks[b]++;
+        if (value)
+          status_busy_checks[b]++;
+        if (rdata[b] !== value)
+          fail($sformatf("STATUS[%0d] reads %0d, the note's row gives %0d at every clk edge the read could sample",
+                         b, rdata[b], value));
+      end
+    end
+  endtask
+
   // STREAM RULES
   logic [2:0] ctrl_value = 3'b000;        // bit 2 set while a CTRL write is under way
   logic       lvl_hold = 1'b0;
@@ -1030,6 +1193,12 @@ module cmc_tb;
           && !error)
         fail($sformatf("access to %03h in progress at rst_n completed without pslverr", address));
       check_access_time(write, address, rdata, error, cycles);
+      if (!write && !error && address[11:2] == ERROR[11:2])
+        check_error_time(rdata);
+      if (!write && !error && address[11:2] == STATUS[11:2])
+        check_status_time(rdata);
+      if (write && !error && address[11:2] == ERROR[11:2])
+        note_error_clear(wdata[1:0]);
     end
     if (write && address[11:2] == 0) begin
       if (!apb_aborted && !error)
@@ -1134,6 +1303,7 @@ module cmc_tb;
 
   // Waits until every queued beat has moved, then a little longer to catch extra output beats.
   task automatic wait_streams(input string what);
+    logic [31:0] rdata;
     int idle;
     int progress;
     int last_progress;
@@ -1155,6 +1325,14 @@ module cmc_tb;
     end
     repeat (200)
       @(posedge clk);
+
+    // both paths drained
+    if (rst_n && presetn && clk_run && prg_inflight == 0 && rd_inflight == 0) begin
+      apb_read(STATUS, rdata);
+      status_drained_checks++;
+      if (rdata[1:0] !== 2'b00)
+        fail($sformatf("%s: STATUS reads %08h with both paths drained, the note gives STATUS[1:0] = 0", what, rdata));
+    end
   endtask
 
   // STATUS and the counters may only be judged when nothing they follow changed around the access.
@@ -1343,6 +1521,7 @@ module cmc_tb;
   endtask
 
   task automatic test_lengths();
+    logic [31:0] rdata;
     int blocks;
     int expected;
     int measured;
@@ -1365,8 +1544,9 @@ module cmc_tb;
         beats = 0;
       end
     end
+    // ERROR polled through both length errors
     while (lvl_index < lvl_end)
-      @(posedge clk);
+      apb_read(ERROR, rdata);
     repeat (10)
       @(posedge clk);
     if (error_packet >= 0 && bin_index >= error_packet)
@@ -1377,6 +1557,8 @@ module cmc_tb;
     apb_write(ERROR, 32'h1);
     apb_expect(ERROR, 32'h0, "ERROR after clearing bit 0");
 
+    while (rd_index < rd_end)
+      apb_read(ERROR, rdata);
     wait_streams("lengths");
     apb_expect(ERROR, 32'h2, "ERROR after the read length error");
     apb_write(ERROR, 32'h0);
@@ -2141,6 +2323,14 @@ module cmc_tb;
              time_weak_fall, time_weak_window, time_weak_clk, time_weak_presetn);
     $display("program drain: %0d packet boundaries with the next packet waiting, largest gap %0d cycles (bound %0d)",
              drain_checks, drain_largest, DRAIN_LIMIT);
+    for (int b = 0; b < 2; b++)
+      if (error_set_checks[b] > 0)
+        $display("ERROR[%0d] timing: %0d reads had to see it clear and %0d set, the earliest %0.1f ns after its setting bound",
+                 b, error_clear_checks[b], error_set_checks[b], error_set_margin[b]);
+      else
+        $display("ERROR[%0d] timing: %0d reads had to see it clear and none set", b, error_clear_checks[b]);
+    $display("STATUS timing: bit 0 known in %0d reads (%0d of them 1), bit 1 in %0d (%0d), drained %0d",
+             status_checks[0], status_busy_checks[0], status_checks[1], status_busy_checks[1], status_drained_checks);
   endtask
 
   // MAIN
