@@ -1018,6 +1018,7 @@ module cmc_tb;
   int   time_refused_timeout = 0;
   int   time_timeout = 0;
   int   time_weak_fall = 0;
+  int   time_weak_restart = 0;
   int   time_weak_window = 0;
   int   time_weak_clk = 0;
   int   time_weak_presetn = 0;
@@ -1089,7 +1090,7 @@ module cmc_tb;
         fail($sformatf("%s behind a time-out completed on pclk edge %0d with pslverr %0d, the note gives at once (2nd edge) with pslverr",
                        name, cycles, error));
     end else if (domain_up && timeout_pending && access_start_ns < clk_started_ns + restart_settle_ns()) begin
-      time_weak_window++;
+      time_weak_restart++;
       if (!(cycles == 2 && error) && cycles != 7 && cycles != 8)
         fail($sformatf("%s while a time-out may be outstanding completed on pclk edge %0d with pslverr %0d, outside at once (2nd) and a crossing (7th or 8th)",
                        name, cycles, error));
@@ -2164,8 +2165,11 @@ module cmc_tb;
       fail($sformatf("%s: %s behind a timed-out request: pslverr %0d after %0d pclk edges", tag, kind, error,
                      cycles));
 
-    // recovery
+    // recovery, with a first access while the timed-out request may still be outstanding
     clk_run = 1'b1;
+    apb_access(1'b0, CTRL, '0, rdata, error, cycles);
+    if (!error && rdata !== 32'h3)
+      fail($sformatf("%s: first read after clk restarted gave %08h", tag, rdata));
     repeat (20)
       @(posedge pclk);
     apb_expect(CTRL, 32'h3, $sformatf("%s: CTRL after clk restarted", tag));
@@ -2319,8 +2323,10 @@ module cmc_tb;
              time_crossing_7, time_crossing_8, time_crossing_other);
     $display("APB access times: at once in reset %0d, at once behind a time-out %0d, time-outs on the 66th %0d",
              time_refused_reset, time_refused_timeout, time_timeout);
-    $display("APB access times: weaker bounds at an rst_n fall %0d, at a release %0d, with clk stopped or started inside %0d, after presetn %0d",
-             time_weak_fall, time_weak_window, time_weak_clk, time_weak_presetn);
+    $display("APB access times: weaker bounds at an rst_n fall %0d, at its release %0d, after presetn %0d",
+             time_weak_fall, time_weak_window, time_weak_presetn);
+    $display("APB access times: weaker bounds after a clk restart behind a time-out %0d, with clk stopped or started inside %0d",
+             time_weak_restart, time_weak_clk);
     $display("program drain: %0d packet boundaries with the next packet waiting, largest gap %0d cycles (bound %0d)",
              drain_checks, drain_largest, DRAIN_LIMIT);
     for (int b = 0; b < 2; b++)
