@@ -215,5 +215,13 @@ Sign-off's lines::
             note: survivor 94 (control): rtl/cmc_ct_in.sv:421: u_ct_in.acs_decision_push is never reset
     SIGNOFF PARTIAL cmc (not signed off): 5 passed; not run: gatesim, size, equiv, ...
 
-The check times include the Verilator build on a machine shared with other runs. Gate-level simulation and
-the second mutant draw were not run with the new checks.
+The check times include the Verilator build on a machine shared with other runs.
+
+With the new checks, gate-level simulation ran on release 1.3's final netlist (``--only gatesim``, 4 jobs)
+and the second mutant draw on the same RTL (``--only mutants --seed 2``, 4 jobs). Both scores are those
+of bench_2, with the same three survivors::
+
+    PASS  gatesim      24 of 24 items passed, 262 s
+    PASS  mutants      2 of 2 items passed, 338 s
+      all      93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+      control  95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
