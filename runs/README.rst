@@ -325,6 +325,14 @@ hold figure the worst over all corners.
      - 0
      - 0
      - 1,353,775
+   * - `signoff_15 <signoff_15.rst>`_
+     - release 1.3 from an empty ``build/``: one ``make signoff SIGNOFF_ARGS="--record"`` on a clean clone of ``37af5b3`` in 3 h 18 min; final database identical to signoff_14's and GDS identical but for header dates, same figures, SIGNOFF OPEN on the TopMetal2 'tool:' row alone (tried again in drc15 with sign-off 1.6d), views identical
+     - +0.129
+     - 0.000
+     - +0.033
+     - 0
+     - 0
+     - 1,353,775
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The bench against the mutant draws is in `bench_1 <bench_1.rst>`_ and
