@@ -40,7 +40,7 @@
       "+test=lengths",
       "+test=classmap",
       "+test=ties",
-      "+test=reset_clk",
+      "+test=reset_clk +verilator+rand+reset+1",
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+3",
       "+test=apb",
