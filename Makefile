@@ -12,7 +12,8 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 .PHONY: ci bench synth floorplan place cts global-route route final check-place place-timing image check-floorplan check-floorplan-fails early clean
 
 # CONTINUOUS INTEGRATION
-ci: bench fourstate fourstate-fails place check-floorplan check-floorplan-fails early scan-shift scan-shift-fails
+ci: bench fourstate fourstate-fails close-proof close-proof-fails place check-floorplan check-floorplan-fails early \
+	scan-shift scan-shift-fails
 
 bench:
 	signoff run signoff/cmc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/cmc.ci
@@ -132,6 +133,25 @@ fourstate-fails:
 	! scripts/fourstate.sh $(FOURSTATE)/broken $(FOURSTATE)/broken > $(FOURSTATE)/broken.log 2>&1
 	grep '^UNKNOWN lvl_out_tvalid' $(FOURSTATE)/broken.log
 	grep '^FOURSTATE FAIL' $(FOURSTATE)/broken.log
+
+# CLOSE STEP OF THE INPUT CORNER TURN
+# With four lanes the writer never starts its close step (runs/bench_4.rst). The proof must fail with three
+# lanes, where it does.
+PROOF_DIR = build/proof
+
+.PHONY: close-proof close-proof-fails
+
+close-proof:
+	mkdir -p $(PROOF_DIR)
+	sby -f -d $(PROOF_DIR)/lanes4 scripts/close_proof.sby lanes4 > $(PROOF_DIR)/lanes4.log 2>&1 || \
+		{ cat $(PROOF_DIR)/lanes4.log; exit 1; }
+	grep 'DONE (PASS, rc=0)' $(PROOF_DIR)/lanes4.log
+
+close-proof-fails:
+	mkdir -p $(PROOF_DIR)
+	! sby -f -d $(PROOF_DIR)/lanes3 scripts/close_proof.sby lanes3 > $(PROOF_DIR)/lanes3.log 2>&1
+	grep 'failed assertion .* step ' $(PROOF_DIR)/lanes3.log
+	grep 'DONE (FAIL, rc=2)' $(PROOF_DIR)/lanes3.log
 
 # SCAN SHIFT SIMULATION
 SCAN_DIR = build/scan
