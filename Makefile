@@ -200,8 +200,8 @@ clean:
 .PHONY: signoff signoff-checks
 SIGNOFF_OUT = build/signoff/cmc
 SIGNOFF_ARGS ?=
-PROJECT_CHECKS = fourstate fourstate-fails check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
-	check-final check-final-fails check-current check-current-fails
+PROJECT_CHECKS = fourstate fourstate-fails close-proof close-proof-fails check-floorplan check-floorplan-fails \
+	scan-shift scan-shift-fails check-final check-final-fails check-current check-current-fails
 
 signoff:
 	$(MAKE) --no-print-directory place

@@ -336,7 +336,7 @@ hold figure the worst over all corners.
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The bench against the mutant draws is in `bench_1 <bench_1.rst>`_ and
-`bench_2 <bench_2.rst>`_, its checks of the interface note's cycle figures in `bench_3 <bench_3.rst>`_, the four-state check in `fourstate <fourstate.rst>`_ and the scan flush in
+`bench_2 <bench_2.rst>`_, its checks of the interface note's cycle figures in `bench_3 <bench_3.rst>`_, the close step of the input corner turn and the all-ones start in `bench_4 <bench_4.rst>`_, the four-state check in `fourstate <fourstate.rst>`_ and the scan flush in
 `scan_shift <scan_shift.rst>`_. The routed block of release 1.0 (signoff_10) is in runs/routed.png, that of signoff_13 in runs/routed_13.png, and that of release 1.3 (signoff_14) in runs/routed_14.png (``make routed-image``). The picture
 below shows run place_1 after global placement, with the SRAM keep-outs (red), the fences (green), the TopMetal1 and Metal5 straps and the
 standard cells (grey). It is written by ``make image``.
