@@ -248,16 +248,16 @@ the chip's side. The block's own nets pass sign-off's antenna check.
 Power
 -----
 
-Sign-off's power over the bench run ``workload`` (33,457 ns with ``clk`` at 8.51 ns and ``pclk`` at
-20 ns, typical corner, 1.20 V, 25 C) was 81.70 mW, about 68 mA from the supply. The table
-splits it in two ways.
+Sign-off's power over the bench run ``workload`` (33,617 ns with ``clk`` at 8.51 ns and ``pclk`` at
+20 ns, typical corner, 1.20 V, 25 C) was 81.44 mW in run signoff_16, about 68 mA from the supply. The
+table splits it in two ways.
 
 =========  =====  ===================  =====
 Kind       mW     Group                mW
 =========  =====  ===================  =====
-internal   61.47  clock network        37.65
-switching  20.07  registers            33.36
-leakage    0.16   combinational logic  9.23
+internal   61.27  clock network        37.55
+switching  20.01  registers            33.24
+leakage    0.16   combinational logic  9.20
 \                 SRAMs                1.45
 =========  =====  ===================  =====
 

@@ -333,6 +333,14 @@ hold figure the worst over all corners.
      - 0
      - 0
      - 1,353,775
+   * - `signoff_16 <signoff_16.rst>`_
+     - one ``make signoff SIGNOFF_ARGS="--record"`` on a clean clone of ``a12c4dc`` (bench with the all-ones start of ``reset_clk``) in 4 h 5 min; gate-level simulation 24 of 24, SIGNOFF OPEN on the TopMetal2 'tool:' row alone, layout and timing figures those of release 1.3, power 81.44 mW over the longer workload run
+     - +0.129
+     - 0.000
+     - +0.033
+     - 0
+     - 0
+     - 1,353,775
 
 The floorplan arithmetic is in `floorplan <floorplan.rst>`_, and the choice of four lanes in
 `lanes <lanes.rst>`_. The bench against the mutant draws is in `bench_1 <bench_1.rst>`_ and

@@ -95,6 +95,9 @@ Sign-off's lines::
             note: survivor 21 (all): rtl/cmc_classmap.sv:389: u_classmap.gen_pair[1].driver_menable is never reset
             note: survivor 94 (control): rtl/cmc_ct_in.sv:421: u_ct_in.acs_decision_push is never reset
 
+Gate-level simulation with the new start passed 24 of 24 items on the synthesised and final netlists in
+run signoff_16, where sign-off's own random and all-ones starts follow the run's plusargs.
+
 What stays open
 ---------------
 

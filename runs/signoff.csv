@@ -1,5 +1,5 @@
 name,figure,value
-cmc,bench_cycles,3923
+cmc,bench_cycles,3941
 cmc,bench_program_cells_per_cycle,4
 cmc,bench_read_cells_per_cycle,2.8571
 cmc,cell_area_um2,1.35377e+06
@@ -11,7 +11,7 @@ cmc,hold_slack_ns,0.033114
 cmc,max_delays_ns,8.5
 cmc,multicycles,3
 cmc,period_ns,8.51
-cmc,power_mw,81.7022
+cmc,power_mw,81.4373
 cmc,setup_slack_ns,0.128967
 cmc,synth_cells,98609
 cmc,timed_endpoints,62648
